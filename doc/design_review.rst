@@ -1,0 +1,154 @@
+virtio_rx design review
+=======================
+
+The plan of virtio_rx was reviewed before design work against the requirements and the
+plan alone.
+Each finding came with a concrete case that fails.
+Rows R1 to R10 are the first review, and rows S1 to S6 a second review of the same
+plan before the RTL.
+Rows M1 to M7 are the traces that the two protocol models found when one rule was made
+naive, as listed in *Model counterexamples*.
+Every fix is part of the *virtio_rx interface* and the *virtio_rx design plan*.
+
+The last column says where each fix is checked.
+A bench run is named by its plusargs (``test=NAME``, with ``seed=N`` for the stress
+run), a model by name (both run with ``make model``), and a layout or synthesis run by
+the title of its record.
+The column says where a check lives, not that it passes, and the results are kept with
+each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - Two contexts are parked on one key. The key is resolved and then invalidated or evicted before the first replay reads the IOTLB. The replay misses and merges onto the other parked context, so no request is held and both wait forever. A merge onto a lookup that is then dropped at its cap ends the same way.
+     - high
+     - A miss merges only onto a key whose request flag is set, or onto a lookup ahead of it that ends in a new request.
+     - message model, pipeline model, ``test=replay``
+   * - R2
+     - A lookup reads the ways just before the fill is written, and the resolve is applied before the lookup reaches its park decision. It parks after the resolve and no second resolve comes for it.
+     - high
+     - Fills, invalidates and resolves share one ordered command queue. A resolve takes effect after its fill and also replays the misses of its key in E4 to E7, including the one deciding at E6.
+     - pipeline model, ``test=offsets`` (resolve at 40 offsets of a second lookup of the key)
+   * - R3
+     - Contexts were freed only at in-order retirement. A parked head with back-to-back short hits behind it takes every context and stops the stream for every queue.
+     - high
+     - A context is freed when its last W beat is accepted. A retire entry indexed by AXI ID waits for the write response.
+     - ``test=early_free`` (at most 16 contexts in use with 32-cycle responses, contexts freed with responses held), ``test=workload``
+   * - R4
+     - Eight parked 4 KB packets hold all 128 staging blocks and stop the stream.
+     - high
+     - Parked contexts hold at most 96 blocks, and a miss beyond that is dropped with reason 6. The throughput figure is stated for packets of 64 to 1,536 bytes.
+     - ``test=drops`` (4 KB misses fill the budget and the stream keeps moving), ``test=workload``
+   * - R5
+     - A control reset lands after a fill is handed over and before its resolve, so the contexts parked on the key never replay. A core reset in mid-burst leaves W beats owed.
+     - high
+     - Every parked context replays when a control reset ends. The neighbours on the ``clk`` ports are reset with ``rst_n`` and the AXI4-Lite master with ``ctrl_rst_n``.
+     - ``test=resets``
+   * - R6
+     - With a lookup every cycle, a lookup took the region row of the next lookup's device and wrote to a wrong host address.
+     - high
+     - The region row is read at E4 beside the IOTLB and registered at E5.
+     - ``test=records`` (back-to-back lookups of eight devices), ``test=stress``
+   * - R7
+     - Back-to-back drops on one queue fill the queue-state macro's port, so counts are lost and firmware gets no cycle.
+     - medium
+     - Drop counters keep their low four bits in flops and write the macro only on a carry, and the port keeps a firmware slot.
+     - ``test=drops`` (QDROP read throughout back-to-back no-buffer drops)
+   * - R8
+     - A 64-byte packet into a buffer at offset 0x10 needs three W beats for two stream beats.
+     - medium
+     - Buffer addresses must be 32-byte aligned, and misaligned or page-crossing records are retired with reasons 1 and 2.
+     - ``test=records``
+   * - R9
+     - With RVT flops at SS, E7 reaches about 650 ps against 620 ps.
+     - medium
+     - Flops and clock buffers are LVT, and SLVT only on the E7 sums, merge compare and read muxes. The hot-state read follows the input register.
+     - *r05: first whole sign-off run* (setup -106 ps at SS with scan flops, clock gates, OCV and uncertainty, not met; r02 had -296 ps)
+   * - R10
+     - A 15 um region-table channel leaves about 1,056 um² for about 770 um² of registers, compares and sums.
+     - medium
+     - The channel is 25 um and holds only the output registers. The compares and sums sit south of the block, and one column is turned to R180.
+     - *r04: clock, transition and congestion rework of the flow* (overflow moved out of the region channel; 161 tracks left at the staging row, 479 in r02)
+   * - S1
+     - A packet longer than its buffer is written past the buffer's end.
+     - high
+     - The packet is retired with reason 3 and nothing is written.
+     - ``test=records`` (longer by 1 and by 28 bytes, and equal length)
+   * - S2
+     - An invalidate completes while bursts that used the old translation are pending.
+     - high
+     - SYNC completes only when every packet translated before it has its write response or has been dropped.
+     - ``test=sync``
+   * - S3
+     - An IOTLB hit whose GPA page lies in no region had no defined outcome.
+     - medium
+     - The buffer is retired with reason 4 and nothing is written.
+     - ``test=records``
+   * - S4
+     - An asynchronous reset assertion in one domain could corrupt the crossing logic that the other domain reads.
+     - high
+     - Assertion and release are both synchronised in the reset's own domain.
+     - ``test=resets``
+   * - S5
+     - After a control reset, replayed contexts merged onto their own stale request and waited forever.
+     - high
+     - At the end of a control reset every flag is cleared and the request queue is emptied before the replays.
+     - message model, ``test=resets``
+   * - S6
+     - With every queue starting at slot 0, the first buffer-store macro saw two accesses in one cycle.
+     - medium
+     - Slot s of queue q is held in macro (s + q) mod 4, and the oldest slot retires straight from its retire entry.
+     - ``test=early_free``, ``test=stress`` (responses out of order)
+   * - M1
+     - A miss merges onto a context of its key that waits to replay after a control reset, and no request is held.
+     - high
+     - A miss merges only onto a set flag or a new request ahead.
+     - message model, ``test=replay``
+   * - M2
+     - A miss merges onto a lookup ahead that was then dropped with reason 8.
+     - high
+     - The bypass from the decision ahead carries only "new request queued".
+     - pipeline model, ``test=replay``, ``test=drops``
+   * - M3
+     - A RESOLVE takes effect while a merged lookup is at E6 and misses it.
+     - high
+     - RESOLVE and FAULT also act on the lookup deciding at E6 in that cycle.
+     - pipeline model, ``test=offsets``
+   * - M4
+     - Two lookups of one key in back-to-back cycles both queue a request.
+     - medium
+     - E4 records the keys ahead, and E5 and E6 merge onto the decision of the cycle before.
+     - pipeline model, ``test=offsets``, ``test=replay``
+   * - M5
+     - A control reset loses a request already read, and the replay merges onto its own flag.
+     - high
+     - Flags are cleared and the request queue emptied before the replays.
+     - message model, ``test=resets``
+   * - M6
+     - The end of a control reset clears flags and requests but replays nothing.
+     - high
+     - Every parked context replays at the end of a control reset.
+     - message model, ``test=resets``
+   * - M7
+     - A control reset ends while a lookup that compared against a flag is at E5, and it parks on the cleared flag.
+     - high
+     - The end of a control reset also replays the lookups between E4 and E6.
+     - pipeline model only (no bench run aims at that cycle)
+
+Known misses
+------------
+
+The bench found two faults on the first RTL.
+A parked packet never sent its W data once 128 or more staging blocks had been handed
+out while it waited, and ``buf_ready`` stayed low while 2-beat packets arrived back to back.
+Both were fixed, and all 12 bench runs pass on the frozen RTL, in the project's own run and
+in the sign-off run r05.
+The sign-off run r05 still misses setup at SS (-106 ps), and its other misses are listed in
+``signoff/pending`` and in *r05: first whole sign-off run*.

@@ -1,0 +1,734 @@
+virtio_rx design plan
+=====================
+
+virtio_rx is the receive translation engine of the network-emulation tile, one per
+400 Gb/s port.
+Packets arrive on a 256-bit AXI4-Stream at one beat a cycle and wait in 32 KB of
+staging.
+Each packet binds the next buffer that the virtqueue fetcher has posted for its queue.
+The buffer's guest address is translated through a 1,024-entry, 4-way IOTLB and then
+through the device's memory-region table, and the payload is written to host memory in
+one AXI4 burst.
+Used records return in each queue's buffer order.
+A miss parks the packet and queues a request for firmware, and later misses to the same
+page merge onto it.
+
+The block is one flat level built in ASAP7 at 1.5625 GHz (640 ps) at the SS corner
+(0.63 V, 100 C), with about 80,000 placed instances (estimate) and 22 SRAM macros.
+It has no hardened level inside it, so it is timed flat in one run, and timing across a
+hierarchy of levels does not apply.
+The behaviour at the ports and registers is given in the *virtio_rx interface*, and
+this document describes how it is built, placed and clocked.
+Figures marked as estimates come from the cell and macro libraries or from hand
+counts, not from a run.
+
+Data flow
+---------
+
+A packet's first beat names its queue and length.
+Ingress reads the queue's hot state, takes a free context and staging blocks, and
+binds the queue's head buffer, so the buffer is accepted with the first beat.
+The beats are written to staging while the bound buffer's guest address enters the
+translation pipeline.
+On a hit the DMA engine issues the packet's burst and reads the W beats from staging as
+they arrive.
+When the last W beat is accepted the packet moves to a retire entry, indexed by its AXI
+ID, and its context is freed.
+The write response marks the buffer slot done, and retirement issues used records from
+the slots in each queue's buffer order.
+
+On a miss the context parks, with its staging blocks, and either merges onto a request
+already outstanding for its key or queues a new one.
+Firmware reads the request, writes the IOTLB entry and resolves the key, which replays
+every context parked on it.
+Fills, invalidates, region writes, resolves, faults and SYNC pass through one ordered
+command queue.
+
+Packets enter on the west edge, buffer records arrive and used records leave on the
+north edge, and host writes leave on the east edge.
+The floorplan follows that flow, with staging along the south, record storage and the
+IOTLB along the north, the region table in the north-east and the DMA engine in the
+east.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 38 20
+
+   * - module
+     - instance
+     - job
+     - macros
+   * - ``rx_ingress``
+     - ``u_rx_ingress``
+     - stream slave, queue lookup, buffer bind, context and staging allocation, staging write, discard of packets with no buffer
+     -
+   * - ``staging_buffer``
+     - ``u_staging_buffer``
+     - 32 KB of packet staging, write and read ports, two-stage read mux
+     - 8 x 256x128
+   * - ``buffer_store``
+     - ``u_buffer_store``
+     - buffer record slave, four slots per queue, slot rotation
+     - 4 x 256x128
+   * - ``queue_state``
+     - ``u_queue_state``
+     - per-queue configuration and drop counters in the macro, hot fields in flops
+     - 1 x 256x128
+   * - ``translation_unit``
+     - ``u_translation_unit``
+     - translation pipeline E3 to E8, command queue, and the four units below
+     -
+   * - ``context_array``
+     - ``u_translation_unit/u_context_array``
+     - ``NUM_CONTEXTS`` packet contexts in flops, park state, page compare, three read ports
+     -
+   * - ``iotlb``
+     - ``u_translation_unit/u_iotlb``
+     - 4 ways of 256 sets, tag compare, fills from firmware
+     - 4 x 256x128
+   * - ``region_table``
+     - ``u_translation_unit/u_region_table``
+     - eight regions for each of 64 devices, eight range compares, host address
+     - 4 x 64x256
+   * - ``miss_handler``
+     - ``u_translation_unit/u_miss_handler``
+     - merge, park cap, staging budget, request queue, replay
+     - 1 x 64x64
+   * - ``dma_engine``
+     - ``u_dma_engine``
+     - AW register and end queue, W streaming from staging, write responses, block freeing
+     -
+   * - ``retire``
+     - ``u_retire``
+     - 64 retire entries, per-queue buffer order, used records, SYNC completion
+     -
+   * - ``csr``
+     - ``u_csr``
+     - AXI4-Lite slave, control registers, interrupt, command handover, the 2:1 crossing
+     -
+   * - ``reset_sync``
+     - ``u_rst_sync_clk``, ``u_rst_sync_ctrl``
+     - two-flop reset synchroniser for each domain
+     -
+   * - wrappers
+     - ``u_macro`` inside each
+     - ``sram_256x128``, ``sram_64x256``, ``regfile_64x64``, ``clock_gate``
+     -
+
+The top module ``virtio_rx`` holds the units, both reset synchronisers and the register
+address decode.
+Registers at 0x0100, 0x0104, 0x0110 to 0x011C and 0x020C to 0x0224 are answered by
+``translation_unit`` four cycles after the request, and the rest of the ``clk``-domain
+registers by the datapath units.
+
+The translation unit meets the datapath at four points.
+The datapath binds a context at E3 with the queue, device, slot, length, staging blocks
+and the selected buffer record.
+The translation unit answers each bound context with exactly one end, either a burst to
+a host address or a retirement without a write and its reason, on a channel with no
+back-pressure.
+The datapath releases contexts when the last W beat is accepted or a discard ends, and
+reads context fields through a combinational port.
+The control slave hands over commands on a valid/ready channel and register accesses as
+single pulses, one access at a time.
+
+SRAMs, clock gates and synchronisers are only instantiated through the wrappers.
+The wrappers add no register, so every macro has its own address, control and data
+registers in the unit that drives it.
+This follows the split memories with separate address drivers in *How to solve FPGA
+place-and-route congestion*, section 3.
+Registers that drive many loads, such as the merge key and the staging addresses, are
+duplicated (section 1 of the same notes), and only control flops are reset (section 2).
+
+Translation pipeline
+--------------------
+
+Edge E1 ends the cycle of the first beat's handshake.
+``dma_awvalid`` rises after E8, in the eighth cycle after the handshake, which meets the
+8-cycle limit for a hit with no margin.
+The AW arbiter therefore adds no cycle when one context is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - edge
+     - registered at the edge
+     - where
+   * - E1
+     - queue and length into the ingress registers and the four buffer-store address registers
+     - west strip, buffer store
+   * - E2
+     - buffer-store read of the queue's four slots, hot queue state (slots, counts, device, enable)
+     - buffer store, ingress
+   * - E3
+     - head-slot select and set index into the four IOTLB address registers, device into the region address registers, key into the merge broadcast registers (one copy for every eight contexts)
+     - buffer store to IOTLB
+   * - E4
+     - IOTLB read of four ways and region-row read, merge compare against every context and every key still in E4 to E6
+     - IOTLB, region table, context array
+   * - E5
+     - IOTLB and region outputs registered in the channels at the macros, merge result
+     - macro channels
+   * - E6
+     - tag compare and way select, hit or miss, park, request or drop decision written
+     - centre band
+   * - E7
+     - eight range compares and eight 40-bit offset sums in parallel
+     - south of the region table
+   * - E8
+     - region select into the AW registers
+     - east
+
+The pipeline takes one lookup a cycle, new or replayed.
+A new lookup enters first, then the head command, then a replay.
+New lookups come at most every other cycle, so commands are never starved and never
+delay a hit.
+The IOTLB and the region table are read in the same cycle, so back-to-back lookups
+never see each other's rows.
+A key is compared at E4 and its park state is written at E6, and every lookup that
+enters in between compares against the keys ahead of it, so a second request cannot
+leave for a key already requested.
+
+The buffer store's output is the only SRAM output that feeds logic (a 4:1 select and
+the set hash) before a register, so the IOTLB sits beside the buffer store.
+The region table stores an offset (host page less GPA page) with each region, so E7 is
+one compare pair and one add per region.
+
+Staging
+-------
+
+The eight staging macros form two halves of four macros.
+A line is 512 bits, two beats, and line L lives in half L mod 2.
+Half 0 is written on even cycles and read on odd cycles, and half 1 the reverse, so one
+beat is written and one beat read every cycle with no bank conflict.
+Space is allocated in blocks of 256 bytes (four lines) from a free list of 128 blocks,
+linked for each packet, and a block is freed once its beats have been sent on W.
+A packet reserves ceil(length/256) blocks, and a first beat waits for 16 free blocks,
+the size of the longest packet.
+Parked packets may hold at most 96 blocks, so 32 blocks always serve packets that
+are moving.
+
+Every staging macro has its own duplicated address, write enable and data registers, its
+outputs are registered in the channel in front of it, and the read mux is two
+registered stages.
+The extra mux stages follow *How to solve FPGA place-and-route congestion*, section 3.
+
+Memories
+--------
+
+Sizes are those of the kit's LEF views, and every pin of all three macros lies on the
+left edge on M4, with obstructions on M1 to M4 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 20 14 14
+
+   * - unit
+     - cell
+     - count
+     - size (um)
+     - area each (um²)
+     - area (um²)
+   * - staging_buffer
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.00
+     - 1,404.48
+     - 11,235.84
+   * - buffer_store
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.00
+     - 1,404.48
+     - 5,617.92
+   * - queue_state
+     - fakeram_256x128
+     - 1
+     - 16.72 x 84.00
+     - 1,404.48
+     - 1,404.48
+   * - iotlb
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.00
+     - 1,404.48
+     - 5,617.92
+   * - region_table
+     - fakeram7_64x256
+     - 4
+     - 33.25 x 46.80
+     - 1,556.10
+     - 6,224.40
+   * - miss_handler
+     - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.00
+     - 234.08
+     - 234.08
+   * - total
+     -
+     - 22
+     -
+     -
+     - 30,334.64
+
+Each macro is accessed at most once a cycle.
+The buffer store reads all four slots of a queue for every packet, at most one packet
+every two cycles.
+Slot s of queue q is held in macro (s + q) mod 4, so queues that all start at slot 0
+spread their record writes over the four macros.
+A packet whose slot is the queue's oldest unretired one retires straight from its retire
+entry, with no completion write and no retire read.
+Each slot macro takes at most 0.875 accesses a cycle.
+The queue-state macro takes one read per packet and a firmware slot, and the drop
+counters keep their low four bits per queue in flops and write the macro only on a
+carry, as the counter split in *How to raise the operating speed of an FPGA*,
+section 2.
+The IOTLB and the region table take one lookup a cycle, and a command takes a cycle of
+its own.
+
+Timing budgets
+--------------
+
+Stage budgets
+~~~~~~~~~~~~~
+
+At SS the period less the 20 ps setup uncertainty leaves 620 ps.
+Flops and clock buffers are LVT, with a clock to output of 73 to 90 ps and a setup of
+23 to 28 ps at SS in the kit's slow Liberty.
+The SRAM models are typical-only, with a clock to output of 218 ps and a setup and hold
+of 50 ps each, and the budgets derate the clock to output by 10% to 240 ps, so every
+SRAM figure here is an estimate.
+The budgets below use the slow end of each range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - path
+     - fixed delay (ps)
+     - left for logic and wire (ps)
+   * - flop to flop, LVT
+     - 90 + 28 = 118
+     - 620 - 118 = 502
+   * - flop to flop, RVT for comparison (118 and 41)
+     - 159
+     - 461
+   * - flop to SRAM address, control or data
+     - 90 + 50 = 140
+     - 480
+   * - SRAM output to channel register, derated
+     - 240 + 28 = 268
+     - 352
+   * - SRAM output to channel register, typical-only model
+     - 218 + 28 = 246
+     - 374
+   * - buffer-store output through head-slot select and set hash to the IOTLB address registers (E3)
+     - 240 + 28 = 268
+     - 352
+
+Every SRAM output but the buffer store's is registered in the channel in front of the
+macro with no logic before the register, so the 352 ps carry only wire.
+The E3 path is the one SRAM output that carries logic, which is why the IOTLB stands
+next to the buffer store.
+The *virtio_rx design review*, row R9, put E7 at about 650 ps with RVT flops, which is
+about 491 ps of logic and wire.
+With LVT flops it becomes 491 + 118 = 609 ps, 11 ps inside the 620 ps (estimate).
+SLVT is used only on the E7 sums, the merge compare and the read muxes, within the
+specification's limit of 35% of cells, and its share is measured from the first
+synthesis.
+The hot-state read follows the input register (E2), never the pin.
+Pipelining to shorten register-to-register paths follows *How to Raise the Operating
+Speed of an FPGA*, section 2, and *How to solve FPGA place-and-route congestion*,
+section 4.
+
+Port budgets
+~~~~~~~~~~~~
+
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs drive 4 fF.
+An input leaves the period less uncertainty, external delay and setup for the wire to
+its first register.
+An output leaves the period less uncertainty, external delay and clock to output for
+the wire from its last register to the pin.
+The table takes the clock at the port registers as ideal and the same 20 ps uncertainty
+on ``ctrl_clk``.
+After the clock tree is built, its insertion delay adds to the input budgets and comes
+off the output budgets, so port registers are placed against their pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 21 21
+
+   * - interface
+     - clock
+     - external delay (ps)
+     - input, left inside (ps)
+     - output, left inside (ps)
+   * - packet stream
+     - clk
+     - 260
+     - 620 - 260 - 28 = 332
+     - 620 - 260 - 90 = 270
+   * - buffer and used records
+     - clk
+     - 290
+     - 302
+     - 240
+   * - AXI4 write
+     - clk
+     - 320
+     - 272
+     - 210
+   * - AXI4-Lite and interrupt
+     - ctrl_clk
+     - 600
+     - 1,260 - 600 - 28 = 632
+     - 1,260 - 600 - 90 = 570
+   * - scan and test inputs, shift and capture
+     - 10 ns test clocks
+     - 3,000 (30%)
+     - about 6,900
+     - about 6,900
+
+The control ports are timed against ``ctrl_clk`` at the pins.
+Paths between the two domains are timed as synchronous paths.
+A path from either domain is captured at most 640 ps after it is launched, so a crossing
+has the 502 ps of a ``clk`` flop-to-flop path, less the skew between the two trees.
+
+Outline
+-------
+
+The core area is the standard-cell area plus the macro area, divided by the 56%
+starting utilisation, and the core is a 1.6:1 rectangle::
+
+   core area = (cell area + macro area) / 0.56
+   height    = sqrt(core area / 1.6)
+   width     = 1.6 x height
+
+The cell area is estimated from about 18,000 scan flops at 0.36 um² (SDFHx1 is
+1.35 x 0.27 um) and about 62,000 other cells at 0.075 um², which gives about
+11,000 um².
+The outline is fixed at RTL freeze from the synthesised area.
+The first synthesis, at ``NUM_CONTEXTS`` = 48, gave 22,502 um² of cells, and the RTL was
+then reworked for size (section Sizing parameter), so the measured row comes from the
+frozen RTL in run r05, and the outline is fixed in ``flow/outline.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - source
+     - cell area (um²)
+     - macro area (um²)
+     - core area (um²)
+     - core (um)
+     - run
+   * - estimate
+     - 11,000
+     - 30,335
+     - 73,800
+     - 344 x 215
+     - none
+   * - measured
+     - 17,591 (scan flops in)
+     - 30,335
+     - 84,695
+     - 368.2 x 230.0
+     - r05
+
+In the estimate the macros take 41% of the core, and what is left leaves room for the
+B0 revision.
+
+Floorplan
+---------
+
+The 256x128 macros keep the orientations R0, MY, MX and R180, which keep their pins on a
+vertical edge.
+They are placed in facing pairs with a 12 um channel between their pin edges.
+Their obstructions end at M4, so M5 to M7 route over them.
+Every macro keeps a 2 um halo, and the channel mouths carry soft placement blockages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - zone
+     - content
+     - reason
+   * - south row, x 24 to 212, y 4 to 88
+     - staging, four facing pairs
+     - fed from the west, read toward the DMA engine in the east
+   * - west strip, x 0 to 24
+     - stream ingress registers and staging write path
+     - next to the packet pins, on the way into staging
+   * - north row, x 24 to 228, y 127 to 211
+     - buffer store (two pairs) at the west end, then the IOTLB ways (two pairs), then queue state
+     - records arrive on the north edge, and the buffer store output feeds the IOTLB address within one stage
+   * - north-east, x 230 to 322, y 115 to 211
+     - region table, 2 x 2 around a 25 um channel holding only the output registers
+     - next to the IOTLB and to the AW registers in the east
+   * - south of the region table
+     - range compares and offset sums (E7)
+     - between the region channel and the AW registers
+   * - centre band, y 88 to 127, and east, x 212 to 344
+     - translation pipeline, context array, miss handler, DMA engine, retirement
+     - between staging, the north macros and the east pins
+   * - south-east
+     - control slave and the register-file macro
+     - next to the control pins on the south edge
+
+The region table's channel is 25 um wide (*virtio_rx design review*, row R10).
+A 15 um channel would have left about 1,056 um² to hold about 770 um² of output
+registers, compares and sums (estimate), with each macro's 256 read-data pins opening
+onto 12.3 um of channel.
+The compares and sums therefore sit south of the block, and one column is turned to
+R180, so the read-data pin bands that face each other across the channel do not line
+up.
+
+Pins and layers
+---------------
+
+Pins are placed by script on their stated edges, following the data flow as in *How to
+solve FPGA place-and-route congestion*, section 5.
+
+=======  ==========================================================  =====  =======
+edge     interfaces                                                  pins   layers
+=======  ==========================================================  =====  =======
+west     packet stream                                               315    M4, M6
+north    buffer records, used records                                196    M5
+east     AXI4 write                                                  393    M4, M6
+south    AXI4-Lite, interrupt, clocks, resets, scan and test         185    M5
+=======  ==========================================================  =====  =======
+
+The 393 east pins need about 0.55 um of a 215 um edge each, against track pitches of
+48 nm on M4 and 64 nm on M6.
+Signals use M1 to M7.
+M7 is vertical with a 64 nm pitch, and every third M7 track is reserved for the tile's
+buses by routing blockages made from the track grid.
+Across a 344 um core that is about 1,790 of about 5,375 tracks (estimate).
+M8 and M9 carry only the power mesh.
+
+Power grid
+----------
+
+The grid is M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh.
+Macro grids join each macro's M4 supply pins to M5.
+Sign-off feeds the mesh from bump points on M9 at the pitch recorded in the *virtio_rx
+integration notes*.
+
+Static IR drop must stay under 3% of the supply on each rail, VDD and VSS, which is
+18.9 mV at 0.63 V.
+In a hierarchy that limit would be shared between the levels, since their drops add.
+virtio_rx is one flat level with no level inside it, so it takes all of the 3%.
+The analysis assumes 3 mW for each 256x128 and 64x256 macro and 1 mW for the 64x64.
+
+=====================================  =========================================
+load                                   power
+=====================================  =========================================
+17 x fakeram_256x128                   51 mW
+4 x fakeram7_64x256                    12 mW
+1 x fakeregfile_64x64                  1 mW
+macros together                        64 mW, about 102 mA at 0.63 V
+standard cells, workload activity      measured (run to be filled)
+=====================================  =========================================
+
+Clocks
+------
+
+``clk`` runs at 640 ps and ``ctrl_clk`` at 1,280 ps, synchronous at a 2:1 ratio with
+rising edges aligned at the block's pins.
+The control slave and the interrupt run on ``ctrl_clk``.
+The crossings are timed as synchronous paths, with no synchroniser, and events cross as
+toggles or handshakes held for at least two ``clk`` cycles, so no pulse is lost or seen
+twice.
+The flow balances the mean insertion delay of the two trees to within 10 ps, which
+bounds the skew on the crossing paths.
+Clock gates are ``clock_gate`` wrappers over ICG cells, with ``scan_en`` as test enable.
+Clock nets are held to 90 ps transition, and data nets to 150 ps in A0 and 110 ps
+in B0.
+Hold uncertainty is 5 ps in A0 and 10 ps in B0, at SS and FF.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ctrl_rst_n`` the ``ctrl_clk`` domain, both
+active low.
+Each passes through a two-flop ``reset_sync`` in its own domain with no asynchronous
+clear, so assertion and release are both synchronised and the reset is applied
+synchronously.
+An asynchronous assertion in one domain could otherwise corrupt the crossing logic that
+the domain still running reads.
+In test mode the pin drives the reset directly.
+Only control flops are reset, and datapath and pipeline registers have none.
+
+A core reset alone clears every context, staging, the buffer-store pointers, the IOTLB
+and region valid bits, the request and command queues, the counters and the queue
+configuration, while the control domain keeps running.
+After a core reset the miss handler writes every IOTLB set and region pair invalid,
+one address a cycle for 256 cycles, while no context is handed out and commands wait.
+A control reset alone clears the control slave, the interrupt logic and any command or
+register write not yet handed over, while the datapath keeps running.
+When it ends, every request flag is cleared, the request queue is emptied, and every
+parked context and every lookup between E4 and E6 replays.
+The *virtio_rx interface*, section Resets, gives what each reset shows at the ports.
+
+Modes
+-----
+
+================  ===========  ===========  ===========================
+mode              scan_en      test_mode    clocks
+================  ===========  ===========  ===========================
+func              0            0            640 ps and 1,280 ps
+shift             1            1            both 10 ns
+capture           0            1            both 10 ns
+================  ===========  ===========  ===========================
+
+Scan
+----
+
+Full scan uses 32 chains, each inside one clock domain.
+ASAP7's SDFH flops are swapped in by script, and the chains are stitched by location
+after global placement.
+With about 18,000 flops (estimate), a chain holds about 18,000 / 32 = 563 flops, and a
+shift through it takes 5.6 us at 100 MHz.
+The ``ctrl_clk`` domain holds far fewer flops than one chain length, so its chain is
+shorter than the others.
+
+Revision B0
+-----------
+
+B0 raises hold uncertainty to 10 ps and lowers the data-net transition limit to 110 ps
+for the updated aging rules.
+It is a script on the routed A0 database.
+The macros, the clock tree, flop placement and the RTL stay frozen, and the result is
+proved equivalent to A0's netlist, in the same outline and pins, with setup WNS not
+negative.
+
+=================================  ==========================================================
+B0 rule                            budget at the planned size (estimate)
+=================================  ==========================================================
+at most 3% of instances changed    3% of 80,000 = 2,400 instances added, resized or moved
+hold buffers under 7% of           7% of 11,000 um² = 770 um², about 10,560 BUFx2 (0.0729 um²)
+cell area
+=================================  ==========================================================
+
+The instance limit binds first.
+Even if every change were a BUFx2 hold buffer, 2,400 buffers would take 175 um², 1.6% of
+the cell area.
+The first routed A0 database is measured against the B0 rules before RTL freeze to
+choose A0's margins, and both budgets are recomputed then from the measured instance
+count and cell area.
+
+Sizing parameter
+----------------
+
+``NUM_CONTEXTS`` sets the number of packet contexts, which are kept in flops because
+three units read them every cycle.
+The accepted range is 16 to 56, and the block is built with 32.
+
+The first synthesis of the complete RTL, at 48, gave 146,808 cells (*r01: trial synthesis
+at full size*).
+The sign-off run fits about 110,000 synthesised cells on this machine, so the
+datapath and the translation unit were reworked for size with no change of function, and
+the context count came down.
+32 is the smallest size that keeps 16 contexts parked and 16 in flight for back-to-back
+64-byte packets.
+Such packets arrive every two cycles, and a context lives about 16 cycles from its first
+beat to its last W beat.
+
+=================  ======================================================================
+value              reason
+=================  ======================================================================
+16 to 56           accepted range
+32                 chosen, the smallest size with 16 parked and 16 in flight at 64 bytes
+=================  ======================================================================
+
+Protocol models
+---------------
+
+The miss, merge, park and replay rules were model-checked in Murphi before the RTL of
+``miss_handler`` and ``context_array`` was written.
+The message model checks them as messages between contexts, the request queue, firmware
+and the ordered command queue.
+The pipeline model checks them edge by edge from E3 to E6, with the merge compare at E4,
+the merge result at E5 and the decision at E6 with the bypass from the decision one
+cycle ahead.
+Both check that every parked context's key has a set request flag (or a control reset
+that will replay it), that every flag has its request or answer in flight, that no key
+has two flags, and that only a parked context holds a flag.
+The message model also checks buffer ownership and retirement order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 8 10 12 12 8 14 12
+
+   * - model
+     - contexts
+     - keys
+     - IOTLB
+     - request queue
+     - command queue
+     - park cap
+     - states
+     - time
+   * - message
+     - 3
+     - 2
+     - 1 entry
+     - 2
+     - 2
+     - 2
+     - 1,233,125
+     - 24 s
+   * - pipeline
+     - 3
+     - 2
+     - 1 entry
+     - 1
+     - 1
+     - 2
+     - 1,689,927
+     - 18 s
+
+Both pass with the rules of the *virtio_rx interface*, in one run of ``make model`` on
+two threads that took about one minute with the seven naive variants.
+Each variant fails on its expected property, and the seven traces are rows M1 to M7 of
+the *virtio_rx design review*.
+
+The models forced these decisions, all now in the *virtio_rx interface*, section Misses.
+
+* A flag is cleared only by RESOLVE, FAULT or the end of a control reset, never by a
+  replay.
+* RESOLVE and FAULT also act on the miss deciding at E6 in the same cycle, overriding
+  its decision.
+* The bypass from the decision ahead carries only "new request queued".
+* The end of a control reset clears flags and empties the request queue first, then
+  replays every parked context and every lookup between E4 and E6.
+* A context waiting to replay still counts against the park cap and the budget, and a
+  replay that misses again is dropped only with reason 8 or by FAULT.
+* A lookup at E3 in a command's cycle is not touched by it and sees its result at E4.
+* Commands handed over before a control reset survive it, so firmware must accept a
+  request whose key has nothing parked.
+
+The models leave out regions, region writes and SYNC, packet lengths, more than one
+queue, a second IOTLB way, more than one request held by firmware, the 2:1 crossing, E7
+and E8, and the translated address.
+The pipeline model also leaves out the staging budget and the buffer slots.
+Duplicate requests for one key after a control reset are allowed and not checked.
+The message model drops contexts waiting to replay at a FAULT, while the block lets them
+replay, so the models do not check the block's rule for that case.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cbf8f58``, after the bench passed all its runs on it and the
+first whole sign-off run (r05) was made on its layout.
+From then on an RTL change needs a reason from a report, a review or a failing test.
+The r05 report already gives two such reasons: ``dma_wready`` drives a clock gate's enable
+and ``rx_axis_tvalid`` reaches the ingress first-beat registers through several gates, so
+both inputs must be registered before they fan out.
+virtio_rx is one flat level, so flat timing across a hierarchy does not apply to it.
