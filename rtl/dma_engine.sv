@@ -1,0 +1,1067 @@
+// Host write engine
+
+module dma_engine #(
+  parameter int NUM_CONTEXTS = 32
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+
+  // End channel
+  input  logic           end_valid,
+  input  logic [5:0]     end_ctx,
+  input  logic           end_write,
+  input  logic [3:0]     end_reason,
+  input  logic [63:0]    end_addr,
+
+  // Burst facts of each bound context
+  input  logic           bind_valid,
+  input  logic [5:0]     bind_ctx,
+  input  logic [12:0]    bind_pkt_len,
+  input  logic [6:0]     bind_first_block,
+
+  // Context read
+  output logic [5:0]     rd_ctx,
+  input  logic [7:0]     rd_queue,
+  input  logic [1:0]     rd_slot,
+  input  logic [15:0]    rd_buf_id,
+  input  logic [12:0]    rd_pkt_len,
+  input  logic [4:0]     rd_blocks,
+  input  logic [6:0]     rd_first_block,
+  input  logic [63:0]    rd_host_addr,
+
+  // Host write address
+  output logic           dma_awvalid,
+  input  logic           dma_awready,
+  output logic [5:0]     dma_awid,
+  output logic [63:0]    dma_awaddr,
+  output logic [7:0]     dma_awlen,
+
+  // Host write data
+  output logic           dma_wvalid,
+  input  logic           dma_wready,
+  output logic [255:0]   dma_wdata,
+  output logic [31:0]    dma_wstrb,
+  output logic           dma_wlast,
+
+  // Host write response
+  input  logic           dma_bvalid,
+  output logic           dma_bready,
+  input  logic [5:0]     dma_bid,
+  input  logic [1:0]     dma_bresp,
+
+  // Retire entries and completions
+  output logic           entry_write,
+  output logic [5:0]     entry_id,
+  output logic [7:0]     entry_queue,
+  output logic [1:0]     entry_slot,
+  output logic [15:0]    entry_buf_id,
+  output logic [12:0]    entry_len,
+  output logic           response_valid,
+  input  logic           response_ready,
+  output logic [5:0]     response_id,
+  output logic           response_error,
+  input  logic           id_free_valid,
+  input  logic [5:0]     id_free,
+  output logic           drop_valid,
+  input  logic           drop_ready,
+  output logic [7:0]     drop_queue,
+  output logic [1:0]     drop_slot,
+  output logic [15:0]    drop_buf_id,
+  output logic [3:0]     drop_reason,
+  output logic           drop_count_valid,
+  output logic [7:0]     drop_count_queue,
+  input  logic           drop_room,
+
+  // Packets without a buffer
+  input  logic           nobuf_valid,
+  input  logic [7:0]     nobuf_tag,
+  input  logic [6:0]     nobuf_first_block,
+  input  logic [4:0]     nobuf_blocks,
+  output logic           discard_room,
+
+  // Staging reads
+  input  logic           write_half,
+  output logic           rd_valid,
+  output logic [8:0]     rd_line,
+  input  logic           rd_data_valid,
+  input  logic [511:0]   rd_data,
+
+  // Staging progress and block links
+  input  logic [7:0]     staged_packets,
+  input  logic [5:0]     staged_lines,
+  input  logic [5:0]     staging_ctx,
+  input  logic [NUM_CONTEXTS-1:0] staged_ctx,
+  output logic [6:0]     link_rd_block_a,
+  input  logic [6:0]     link_rd_a,
+  output logic [6:0]     link_rd_block_b,
+  input  logic [6:0]     link_rd_b,
+  output logic           block_free_valid,
+  output logic [6:0]     block_free,
+
+  // Context free
+  output logic           free_valid,
+  output logic [5:0]     free_ctx,
+
+  // Invalidate completion
+  input  logic           sync_req,
+  output logic           sync_done
+);
+
+  // Keep the burst facts of each context
+  localparam int CTX_BITS = $clog2(NUM_CONTEXTS);
+
+  logic [6:0]          beats_table [NUM_CONTEXTS];
+  logic [6:0]          first_table [NUM_CONTEXTS];
+  logic [4:0]          len_table   [NUM_CONTEXTS];
+  logic                beats_write;
+  logic [CTX_BITS-1:0] beats_ctx;
+  logic [6:0]          bind_beats;
+  logic [6:0]          bind_first;
+  logic [4:0]          bind_len_low;
+
+  // Write the table a cycle after the bind, long before the context ends
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_write <= 1'b0;
+    end else begin
+      beats_write <= bind_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beats_ctx    <= bind_ctx[CTX_BITS-1:0];
+    bind_beats   <= 7'((bind_pkt_len - 13'd1) >> 5);
+    bind_first   <= bind_first_block;
+    bind_len_low <= bind_pkt_len[4:0];
+  end
+
+  for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_beats
+    logic beats_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beats_write && beats_ctx == CTX_BITS'(c)),
+      .test_enable (scan_en),
+      .gated_clk   (beats_clk)
+    );
+
+    logic [6:0] stored_beats;
+    logic [6:0] stored_first;
+    logic [4:0] stored_len;
+
+    always_ff @(posedge beats_clk) begin
+      stored_beats <= bind_beats;
+      stored_first <= bind_first;
+      stored_len   <= bind_len_low;
+    end
+
+    assign beats_table[c] = stored_beats;
+    assign first_table[c] = stored_first;
+    assign len_table[c]   = stored_len;
+  end
+
+  // Queue the ends
+  localparam int END_BITS = $clog2(NUM_CONTEXTS) + 1;
+
+  // A hit given while no write waits goes straight into the AW registers.
+  // Every other step of an end runs a cycle later from a registered copy.
+  // Writes and ends without a write queue apart, so a hit never waits
+  // behind a drop, and each path keeps the order its ends were given.
+  logic                 copy_valid;
+  logic [5:0]           copy_ctx;
+  logic                 copy_write;
+  logic [3:0]           copy_reason;
+
+  logic                 write_push;
+  logic [CTX_BITS-1:0]  write_head;
+  logic                 write_empty;
+  logic                 write_pop;
+
+  assign write_push = copy_valid & copy_write;
+
+  gated_fifo #(
+    .DEPTH (NUM_CONTEXTS),
+    .WIDTH (CTX_BITS)
+  ) u_write_end_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (write_push),
+    .push_data (copy_ctx[CTX_BITS-1:0]),
+    .pop       (write_pop),
+    .head_data (write_head),
+    .empty     (write_empty),
+    .full      (),
+    .count     ()
+  );
+
+  logic                 drop_push;
+  logic [CTX_BITS+3:0]  drop_head;
+  logic                 drop_empty;
+  logic                 drop_pop;
+  logic [CTX_BITS-1:0]  drop_head_ctx;
+  logic [3:0]           drop_head_reason;
+
+  assign drop_push = copy_valid & ~copy_write;
+  assign {drop_head_ctx, drop_head_reason} = drop_head;
+
+  gated_fifo #(
+    .DEPTH (NUM_CONTEXTS),
+    .WIDTH (CTX_BITS + 4)
+  ) u_drop_end_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (drop_push),
+    .push_data ({copy_ctx[CTX_BITS-1:0], copy_reason}),
+    .pop       (drop_pop),
+    .head_data (drop_head),
+    .empty     (drop_empty),
+    .full      (),
+    .count     ()
+  );
+
+  // Decide the dispatch
+  logic        id_empty;
+  logic [4:0]  id_head;
+  logic [4:0]  id_second;
+  logic [5:0]  id_count;
+  logic        id_pop;
+  logic [4:0]  id_next;
+  logic        id_ok;
+  logic        post_head;
+  logic        aw_skid_valid;
+  logic [3:0]  discard_count;
+  logic        post_valid;
+  logic        bypass;
+  logic        dispatch_write;
+  logic        write_room;
+
+  // A burst posted in this cycle takes the head ID, so a new one takes the next
+  assign id_pop         = post_valid;
+  assign id_next        = id_pop ? id_second : id_head;
+  assign id_ok          = id_pop ? (id_count >= 6'd2) : ~id_empty;
+  assign write_room     = ~aw_skid_valid & id_ok;
+  assign bypass         = end_valid & end_write & write_empty & ~write_push & write_room & ~post_head;
+  assign dispatch_write = ~write_empty & ~post_valid & write_room;
+  assign write_pop      = dispatch_write;
+
+  // Register the end copy and the write post stage
+  logic       post_bypassed;
+  logic [5:0] post_ctx;
+  logic [5:0] drop_next_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+      post_valid <= 1'b0;
+    end else begin
+      copy_valid <= end_valid & ~bypass;
+      post_valid <= bypass | dispatch_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_ctx      <= end_ctx;
+    copy_write    <= end_write;
+    copy_reason   <= end_reason;
+    post_bypassed <= bypass;
+  end
+
+  // Register the context read by the next cycle
+  // A write posted takes the context port, else the head drop does. The
+  // port has a register of its own, apart from the local copy.
+  logic [5:0] port_ctx;
+
+  always_ff @(posedge clk) begin
+    if (bypass) begin
+      post_ctx <= end_ctx;
+      port_ctx <= end_ctx;
+    end else if (dispatch_write) begin
+      post_ctx <= 6'(write_head);
+      port_ctx <= 6'(write_head);
+    end else begin
+      post_ctx <= drop_next_ctx;
+      port_ctx <= drop_next_ctx;
+    end
+  end
+
+  // Hold the head drop until the context port and retirement are free
+  // A drop also waits a cycle when a packet without a buffer takes the
+  // discard FIFO.
+  logic       drop_post_valid;
+  logic [3:0] drop_post_reason;
+  logic       post_drop;
+
+  assign drop_pop  = ~drop_empty & (~drop_post_valid | post_drop);
+  assign post_drop = drop_post_valid & ~post_valid & ~nobuf_valid & (~drop_valid | drop_ready) &
+                     (discard_count < 4'd5) & drop_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_post_valid <= 1'b0;
+    end else begin
+      drop_post_valid <= drop_pop | (drop_post_valid & ~post_drop);
+    end
+  end
+
+  // Look up the burst length of a write taken from the queue
+  logic [6:0] post_beats;
+
+  always_ff @(posedge clk) begin
+    post_beats <= beats_table[write_head];
+  end
+
+  // Keep the context of a drop that waits behind writes
+  logic [5:0] drop_wait_ctx;
+
+  assign drop_next_ctx = drop_pop ? 6'(drop_head_ctx) : drop_wait_ctx;
+
+  always_ff @(posedge clk) begin
+    drop_wait_ctx <= drop_next_ctx;
+    if (drop_pop) begin
+      drop_post_reason <= drop_head_reason;
+    end
+  end
+
+  assign rd_ctx = port_ctx;
+
+  // Take an AXI ID
+  index_fifo #(
+    .DEPTH (32)
+  ) u_id_list (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (id_free_valid),
+    .push_index (id_free[4:0]),
+    .pop        (id_pop),
+    .head_index (id_head),
+    .head_copy  (),
+    .second_index (id_second),
+    .empty      (id_empty),
+    .count      (id_count)
+  );
+
+  // Load the write address into the output or skid register
+  // Both registers take the end channel whenever they are free, so the end
+  // reaches them through one 2:1 mux with registered selects. awready
+  // reaches only the two valid bits and the hold mux of the output register.
+  logic        aw_load;
+  logic        aw_take;
+  logic        aw_from_skid;
+  logic [4:0]  aw_id;
+  logic        aw_clk;
+  logic        skid_clk;
+  logic [63:0] aw_addr;
+  logic [6:0]  aw_beats;
+  logic [4:0]  skid_id;
+  logic [63:0] skid_addr;
+  logic [6:0]  skid_beats;
+  logic        aw_pick_new;
+  logic        aw_hold;
+
+  assign post_head    = post_valid & ~post_bypassed;
+  assign aw_load      = bypass | post_head;
+  assign aw_id        = post_head ? id_head : id_next;
+  assign aw_addr      = post_head ? rd_host_addr : end_addr;
+  assign aw_beats     = post_head ? post_beats : beats_table[end_ctx[CTX_BITS-1:0]];
+  assign aw_take      = dma_awvalid & dma_awready;
+  assign aw_from_skid = aw_skid_valid & (~dma_awvalid | aw_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_awvalid   <= 1'b0;
+      aw_skid_valid <= 1'b0;
+    end else begin
+      dma_awvalid   <= (dma_awvalid & ~aw_take) | aw_from_skid | (aw_load & ~dma_awvalid);
+      aw_skid_valid <= (aw_skid_valid & ~aw_from_skid) | (aw_load & dma_awvalid);
+    end
+  end
+
+  // Open the output gate on registered state alone
+  // The gate's clock runs ahead of the registers, so awready would miss its
+  // enable. A waiting skid entry opens the gate, and awready then picks
+  // between the skid entry and the held burst.
+  clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_skid_valid | ~dma_awvalid),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  // Pick the address with one-hot selects
+  // The host address comes late from the context read, so it meets a single
+  // AND-OR whose select comes from registers.
+  assign aw_pick_new = ~dma_awvalid & ~aw_skid_valid;
+  assign aw_hold     = dma_awvalid & ~aw_from_skid;
+
+  always_ff @(posedge aw_clk) begin
+    dma_awaddr <= ({64{aw_pick_new & post_head}} & rd_host_addr) |
+                  ({64{aw_pick_new & ~post_head}} & end_addr) |
+                  ({64{aw_from_skid}} & skid_addr) |
+                  ({64{aw_hold}} & dma_awaddr);
+    if (aw_from_skid) begin
+      dma_awid  <= {1'b0, skid_id};
+      dma_awlen <= {1'b0, skid_beats};
+    end else if (!dma_awvalid) begin
+      dma_awid  <= {1'b0, aw_id};
+      dma_awlen <= {1'b0, aw_beats};
+    end
+  end
+
+  clock_gate u_aw_skid_gate (
+    .clk         (clk),
+    .enable      (~aw_skid_valid),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_id    <= aw_id;
+    skid_addr  <= aw_addr;
+    skid_beats <= aw_beats;
+  end
+
+  // Write the retire entry
+  assign entry_write  = post_valid;
+  assign entry_id     = {1'b0, id_head};
+  assign entry_queue  = rd_queue;
+  assign entry_slot   = rd_slot;
+  assign entry_buf_id = rd_buf_id;
+  assign entry_len    = rd_pkt_len;
+
+  // Queue the burst for the data channel
+  // The queue holds a burst of every context, so the data channel never
+  // holds back an AW.
+  logic [CTX_BITS-1:0] wdesc_ctx;
+  logic                wdesc_empty;
+  logic       wdesc_pop;
+
+  gated_fifo #(
+    .DEPTH (NUM_CONTEXTS),
+    .WIDTH (CTX_BITS)
+  ) u_wdesc_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (post_valid),
+    .push_data (post_ctx[CTX_BITS-1:0]),
+    .pop       (wdesc_pop),
+    .head_data (wdesc_ctx),
+    .empty     (wdesc_empty),
+    .full      (),
+    .count     ()
+  );
+
+  // Pass ends without a write to retirement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid       <= 1'b0;
+      drop_count_valid <= 1'b0;
+    end else begin
+      if (post_drop) begin
+        drop_valid <= 1'b1;
+      end else if (drop_ready) begin
+        drop_valid <= 1'b0;
+      end
+      drop_count_valid <= post_drop & (drop_post_reason >= 4'd5) & (drop_post_reason <= 4'd8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (post_drop) begin
+      drop_queue       <= rd_queue;
+      drop_slot        <= rd_slot;
+      drop_buf_id      <= rd_buf_id;
+      drop_reason      <= drop_post_reason;
+      drop_count_queue <= rd_queue;
+    end
+  end
+
+  // Queue packets to discard
+  localparam int DISCARD_DEPTH = 8;
+  localparam int DISCARD_PTR   = $clog2(DISCARD_DEPTH);
+  localparam int DISCARD_WIDTH = 1 + 8 + 7 + 5;
+
+  logic                     discard_push;
+  logic [DISCARD_WIDTH-1:0] discard_entry;
+  logic [DISCARD_WIDTH-1:0] discard_head;
+  logic                     discard_empty;
+  logic                     discard_pop;
+  logic [DISCARD_PTR-1:0]   discard_rd_ptr;
+  logic [DISCARD_PTR-1:0]   discard_rd_next;
+  logic [DISCARD_PTR-1:0]   discard_wr_ptr;
+  logic [DISCARD_WIDTH-1:0] discard_store [DISCARD_DEPTH];
+
+  assign discard_push  = nobuf_valid | post_drop;
+  assign discard_entry = nobuf_valid ? {1'b0, nobuf_tag, nobuf_first_block, nobuf_blocks}
+                                     : {1'b1, 2'd0, post_ctx, rd_first_block, rd_blocks};
+
+  // Step the pointers
+  assign discard_rd_next = discard_pop ? discard_rd_ptr + 1'b1 : discard_rd_ptr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_rd_ptr <= '0;
+      discard_wr_ptr <= '0;
+      discard_count  <= '0;
+    end else begin
+      discard_rd_ptr <= discard_rd_next;
+      if (discard_push) begin
+        discard_wr_ptr <= discard_wr_ptr + 1'b1;
+      end
+      discard_count <= discard_count + 4'(discard_push) - 4'(discard_pop);
+    end
+  end
+
+  // Store each pushed entry behind its own clock gate
+  for (genvar i = 0; i < DISCARD_DEPTH; i++) begin : g_discard
+    logic                     entry_clk;
+    logic [DISCARD_WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (discard_push && discard_wr_ptr == DISCARD_PTR'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= discard_entry;
+    end
+
+    assign discard_store[i] = stored;
+  end
+
+  // Copy the entry that heads the queue in the next cycle
+  // The copy always equals the stored head, so the staging check and the
+  // walk start from a register instead of the read mux.
+  always_ff @(posedge clk) begin
+    if (discard_push && discard_wr_ptr == discard_rd_next) begin
+      discard_head <= discard_entry;
+    end else begin
+      discard_head <= discard_store[discard_rd_next];
+    end
+  end
+
+  assign discard_empty = (discard_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_room <= 1'b0;
+    end else begin
+      discard_room <= (discard_count < 4'd4);
+    end
+  end
+
+  // Walk the blocks of a discarded packet
+  // A packet is discarded only once its last line is staged, so no write
+  // can land in a block after it returns to the free list.
+  logic         walk_active;
+  logic [6:0]   walk_block;
+  logic [4:0]   walk_left;
+  logic         walk_free;
+  logic         w_free_block;
+  logic         w_free_ctx;
+  logic [7:0]   discard_age;
+  logic         discard_staged;
+  logic         discard_drop;
+  logic [7:0]   discard_tag;
+  logic [5:0]   discard_ctx;
+  logic [6:0]   discard_first;
+  logic [4:0]   discard_blocks;
+
+  // A drop waits for its context's packet, a packet without a buffer for its tag
+  assign {discard_drop, discard_tag, discard_first, discard_blocks} = discard_head;
+  assign discard_ctx    = discard_tag[5:0];
+  assign discard_age    = staged_packets - discard_tag;
+  assign discard_staged = discard_drop ? staged_ctx[discard_ctx[CTX_BITS-1:0]] :
+                                         ((discard_age != 8'd0) & ~discard_age[7]);
+  // Register the check of the head, which stays until it is popped
+  // A head is popped at most every second cycle, so the check is taken only
+  // when the same head was there in the cycle before.
+  logic discard_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_ready <= 1'b0;
+    end else begin
+      discard_ready <= ~discard_empty & ~discard_pop & discard_staged;
+    end
+  end
+
+  assign discard_pop = discard_ready & ~walk_active & ~(discard_drop & w_free_ctx);
+  assign walk_free   = walk_active & ~w_free_block;
+  assign link_rd_block_b = walk_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b0;
+    end else if (discard_pop) begin
+      walk_active <= 1'b1;
+    end else if (walk_free && walk_left == 5'd1) begin
+      walk_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (discard_pop) begin
+      walk_block <= discard_first;
+      walk_left  <= discard_blocks;
+    end else if (walk_free) begin
+      walk_block <= link_rd_b;
+      walk_left  <= walk_left - 5'd1;
+    end
+  end
+
+  // Follow the burst through staging
+  // Four lines cover the read latency of 5 at one beat a cycle.
+  localparam int LINE_DEPTH = 4;
+
+  logic         read_active;
+  logic [5:0]   read_ctx;
+  logic [6:0]   read_block;
+  logic [5:0]   read_line;
+  logic [5:0]   read_last_line;
+  logic         read_odd;
+  logic [4:0]   read_len_low;
+  logic         read_go;
+  logic         read_staged;
+  logic [6:0]   line_block;
+  logic         line_last;
+  logic [$clog2(LINE_DEPTH):0] meta_count;
+
+  // Take the next burst ahead of its start
+  logic         next_valid;
+  logic         next_start;
+  logic [5:0]   next_ctx;
+  logic [6:0]   next_first;
+  logic [6:0]   next_beats;
+  logic [4:0]   next_len_low;
+  logic         read_flag;
+
+  assign next_start = next_valid & (~read_active | (read_go & line_last));
+  assign wdesc_pop  = ~wdesc_empty & (~next_valid | next_start);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= wdesc_pop | (next_valid & ~next_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wdesc_pop) begin
+      next_ctx <= 6'(wdesc_ctx);
+    end
+  end
+
+  assign next_first   = first_table[next_ctx[CTX_BITS-1:0]];
+  assign next_beats   = beats_table[next_ctx[CTX_BITS-1:0]];
+  assign next_len_low = len_table[next_ctx[CTX_BITS-1:0]];
+
+  // Register the staged flag of the burst
+  // The flag only rises while the context is read, so a cycle late is safe.
+  always_ff @(posedge clk) begin
+    read_flag <= next_start ? staged_ctx[next_ctx[CTX_BITS-1:0]] : staged_ctx[read_ctx[CTX_BITS-1:0]];
+  end
+
+  assign read_staged = read_flag | ((read_ctx == staging_ctx) & (read_line < staged_lines));
+  assign line_block  = (read_line[1:0] == 2'd0 && read_line != 6'd0) ? link_rd_a : read_block;
+  assign line_last   = (read_line == read_last_line);
+  assign link_rd_block_a = read_block;
+  assign read_go     = read_active & read_staged & (read_line[0] != write_half) &
+                       (meta_count < ($clog2(LINE_DEPTH)+1)'(LINE_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+    end else if (next_start) begin
+      read_active <= 1'b1;
+    end else if (read_go && line_last) begin
+      read_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_start) begin
+      read_ctx       <= next_ctx;
+      read_block     <= next_first;
+      read_line      <= '0;
+      read_last_line <= next_beats[6:1];
+      read_odd       <= ~next_beats[0];
+      read_len_low   <= next_len_low;
+    end else if (read_go) begin
+      read_block <= line_block;
+      read_line  <= read_line + 6'd1;
+    end
+  end
+
+  assign rd_valid = read_go;
+  assign rd_line  = {line_block, read_line[1:0]};
+
+  // Keep the line facts until its data returns
+  localparam int META_WIDTH = 6 + 1 + 1 + 1 + 7 + 5;
+
+  logic [META_WIDTH-1:0] meta_head;
+  logic                  line_pop;
+  logic                  line_empty;
+
+  flop_fifo #(
+    .DEPTH (LINE_DEPTH),
+    .WIDTH (META_WIDTH)
+  ) u_meta_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (read_go),
+    .push_data ({read_ctx, line_last & read_odd, line_last,
+                 line_last | (read_line[1:0] == 2'd3), line_block, read_len_low}),
+    .pop       (line_pop),
+    .head_data (meta_head),
+    .empty     (),
+    .full      (),
+    .count     (meta_count)
+  );
+
+  // Hold the returned lines
+  // The read pointer is one-hot, so each half line reaches the beat through
+  // a single AND-OR with selects from registers.
+  localparam int LINE_PTR = $clog2(LINE_DEPTH);
+
+  logic [LINE_PTR-1:0]   line_wr_ptr;
+  logic [LINE_DEPTH-1:0] line_rd_sel;
+  logic [LINE_PTR:0]     line_count;
+  logic [511:0]          line_store [LINE_DEPTH];
+
+  // Step the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_wr_ptr <= '0;
+      line_rd_sel <= LINE_DEPTH'(1);
+      line_count  <= '0;
+    end else begin
+      if (rd_data_valid) begin
+        line_wr_ptr <= line_wr_ptr + 1'b1;
+      end
+      if (line_pop) begin
+        line_rd_sel <= {line_rd_sel[LINE_DEPTH-2:0], line_rd_sel[LINE_DEPTH-1]};
+      end
+      line_count <= line_count + (LINE_PTR+1)'(rd_data_valid) - (LINE_PTR+1)'(line_pop);
+    end
+  end
+
+  // Store each line behind its own clock gate
+  for (genvar i = 0; i < LINE_DEPTH; i++) begin : g_line
+    logic         entry_clk;
+    logic [511:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_data_valid && line_wr_ptr == LINE_PTR'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= rd_data;
+    end
+
+    assign line_store[i] = stored;
+  end
+
+  assign line_empty = (line_count == '0);
+
+  // Send beats on the data channel
+  logic        meta_single;
+  logic        meta_last;
+  logic        meta_free;
+  logic [6:0]  meta_block;
+  logic [4:0]  meta_len_low;
+  logic [5:0]  meta_ctx;
+  logic        beat_sel;
+  logic        w_load;
+  logic        line_done;
+  logic        packet_done;
+  logic [31:0] last_strb;
+  logic [6:0]  w_block;
+  logic [5:0]  w_ctx;
+
+  assign {meta_ctx, meta_single, meta_last, meta_free, meta_block, meta_len_low} = meta_head;
+  assign line_done   = meta_single | beat_sel;
+  assign packet_done = meta_last & line_done;
+  assign line_pop    = w_load & line_done;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      last_strb[i] = (meta_len_low == 5'd0) | (5'(i) < meta_len_low);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_sel <= 1'b0;
+    end else if (w_load) begin
+      beat_sel <= ~line_done;
+    end
+  end
+
+  // Load the beat into the output or skid register
+  // The line FIFO pops only on the registered skid state, so wready reaches
+  // no more than the valid bits and the output registers' clock gates.
+  logic         w_skid_valid;
+  logic         w_out_free;
+  logic         w_out_load;
+  logic         w_skid_clk;
+  logic [255:0] line_beat;
+  logic [255:0] w_beat;
+  logic [255:0] skid_data;
+  logic [31:0]  skid_strb;
+  logic         skid_last;
+  logic         skid_free_block;
+  logic         skid_free_ctx;
+  logic [6:0]   skid_block;
+  logic [5:0]   skid_ctx;
+
+  assign w_load     = ~line_empty & ~w_skid_valid;
+  assign w_out_free = ~dma_wvalid | dma_wready;
+  assign w_out_load = w_out_free & (w_skid_valid | w_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dma_wvalid   <= 1'b0;
+      w_skid_valid <= 1'b0;
+      dma_wlast    <= 1'b0;
+      w_free_block <= 1'b0;
+      w_free_ctx   <= 1'b0;
+    end else begin
+      dma_wvalid   <= ~w_out_free | w_skid_valid | w_load;
+      w_skid_valid <= ~w_out_free & (w_skid_valid | w_load);
+      if (w_out_load) begin
+        dma_wlast    <= w_skid_valid ? skid_last : packet_done;
+        w_free_block <= w_skid_valid ? skid_free_block : line_done & meta_free;
+        w_free_ctx   <= w_skid_valid ? skid_free_ctx : packet_done;
+      end else if (w_out_free) begin
+        dma_wlast    <= 1'b0;
+        w_free_block <= 1'b0;
+        w_free_ctx   <= 1'b0;
+      end
+    end
+  end
+
+  // Load the output registers through clock gates of their own
+  // Each gate takes sixteen register bits, so its clock pin sits close to the
+  // registers' own arrival and wready reaches it in time. wready then meets
+  // only the gates' enables and the valid bits, and the data registers take
+  // the next beat with no hold mux.
+  localparam int W_GROUPS = 19;
+
+  logic [W_GROUPS-1:0] w_clk;
+  logic [31:0]         w_strb_next;
+
+  assign w_beat      = ({256{w_skid_valid}} & skid_data) | ({256{~w_skid_valid}} & line_beat);
+  assign w_strb_next = w_skid_valid ? skid_strb : (packet_done ? last_strb : '1);
+
+  for (genvar g = 0; g < W_GROUPS; g++) begin : g_w_gate
+    clock_gate u_w_gate (
+      .clk         (clk),
+      .enable      (w_out_load),
+      .test_enable (scan_en),
+      .gated_clk   (w_clk[g])
+    );
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_w_data
+    logic [15:0] data;
+
+    always_ff @(posedge w_clk[g]) begin
+      data <= w_beat[16*g +: 16];
+    end
+
+    assign dma_wdata[16*g +: 16] = data;
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_w_strb
+    logic [15:0] strb;
+
+    always_ff @(posedge w_clk[16 + g]) begin
+      strb <= w_strb_next[16*g +: 16];
+    end
+
+    assign dma_wstrb[16*g +: 16] = strb;
+  end
+
+  always_ff @(posedge w_clk[18]) begin
+    w_block <= w_skid_valid ? skid_block : meta_block;
+    w_ctx   <= w_skid_valid ? skid_ctx : meta_ctx;
+  end
+
+  // Pick the next beat with one-hot selects
+  // The selects come from registers, so the beat is ready early in the cycle.
+  always_comb begin
+    line_beat = '0;
+    for (int i = 0; i < LINE_DEPTH; i++) begin
+      line_beat |= {256{line_rd_sel[i] & beat_sel}} & line_store[i][511:256];
+      line_beat |= {256{line_rd_sel[i] & ~beat_sel}} & line_store[i][255:0];
+    end
+  end
+
+  // Copy every beat that leaves the line FIFO into the skid register
+  // The copy counts only while w_skid_valid is set, so the enable needs no
+  // wready.
+  clock_gate u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    skid_data       <= line_beat;
+    skid_strb       <= packet_done ? last_strb : '1;
+    skid_last       <= packet_done;
+    skid_free_block <= line_done & meta_free;
+    skid_free_ctx   <= packet_done;
+    skid_block      <= meta_block;
+    skid_ctx        <= meta_ctx;
+  end
+
+  // Free blocks and contexts as beats leave
+  logic w_accept;
+
+  assign w_accept = dma_wvalid & dma_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_free_valid <= 1'b0;
+      free_valid       <= 1'b0;
+    end else begin
+      block_free_valid <= (w_accept & w_free_block) | walk_free;
+      free_valid       <= (w_accept & w_free_ctx) | (discard_pop & discard_drop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_free <= (w_accept & w_free_block) ? w_block : walk_block;
+    free_ctx   <= (w_accept & w_free_ctx) ? w_ctx : discard_ctx;
+  end
+
+  // Take the write response
+  // Two responses wait for retirement, so bready stays high while it keeps up.
+  logic       b_accept;
+  logic       b_take;
+  logic [1:0] b_count;
+  logic [1:0] b_count_next;
+  logic       b_new;
+  logic [4:0] b_new_id;
+  logic       b_empty;
+
+  assign b_accept     = dma_bvalid & dma_bready;
+  assign b_take       = response_valid & response_ready;
+  assign b_count_next = b_count + 2'(b_accept) - 2'(b_take);
+
+  flop_fifo #(
+    .DEPTH (2),
+    .WIDTH (7)
+  ) u_response_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (b_accept),
+    .push_data ({dma_bid, dma_bresp != 2'b00}),
+    .pop       (b_take),
+    .head_data ({response_id, response_error}),
+    .empty     (b_empty),
+    .full      (),
+    .count     (b_count)
+  );
+
+  assign response_valid = ~b_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_new      <= 1'b0;
+      dma_bready <= 1'b0;
+    end else begin
+      b_new      <= b_accept;
+      dma_bready <= (b_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_new_id <= dma_bid[4:0];
+  end
+
+  // Track bursts that owe a response
+  logic [31:0] busy;
+  logic [31:0] alloc_mask;
+  logic [31:0] response_mask;
+
+  always_comb begin
+    alloc_mask    = '0;
+    response_mask = '0;
+    if (post_valid) begin
+      alloc_mask[id_head] = 1'b1;
+    end
+    if (b_new) begin
+      response_mask[b_new_id] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= (busy | alloc_mask) & ~response_mask;
+    end
+  end
+
+  // Wait for the bursts ahead of a SYNC
+  // The mask holds the responses still owed, and the count the ends given
+  // ahead of the SYNC that have not yet taken an ID or been dropped. Ends
+  // take their IDs or drop in the order they were given.
+  logic                sync_active;
+  logic [31:0]         sync_mask;
+  logic [END_BITS-1:0] sync_count;
+  logic [END_BITS-1:0] owed;
+  logic [END_BITS-1:0] owed_next;
+  logic                end_settle;
+  logic                sync_settle;
+
+  assign end_settle  = post_valid;
+  assign sync_settle = end_settle & (sync_count != '0);
+  assign owed_next   = owed + END_BITS'(end_valid & end_write) - END_BITS'(end_settle);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_active <= 1'b0;
+      sync_mask   <= '0;
+      sync_count  <= '0;
+      sync_done   <= 1'b0;
+    end else begin
+      sync_done <= 1'b0;
+      if (sync_req) begin
+        sync_active <= 1'b1;
+        sync_mask   <= (sync_mask | busy | alloc_mask) & ~response_mask;
+        sync_count  <= owed_next;
+      end else begin
+        sync_mask  <= (sync_mask | (sync_settle ? alloc_mask : '0)) & ~response_mask;
+        sync_count <= sync_count - END_BITS'(sync_settle);
+        if (sync_active && sync_count == '0 && sync_mask == '0) begin
+          sync_active <= 1'b0;
+          sync_done   <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule
