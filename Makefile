@@ -1,0 +1,267 @@
+# virtio_rx build
+
+DESIGN := virtio_rx
+BUILD ?= build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+NUM_CORES := 8
+
+include tools/tools.mk
+-include model/model.mk
+
+NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(DESIGN).v)
+FLOW_SDC ?= constraints/func.sdc
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
+LOGS := $(BUILD)/orfs/logs/asap7/$(DESIGN)/base
+REPORTS := $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) DONT_USE_CELLS="$(DONT_USE)" GENERATE_ARTIFACTS_ON_FAILURE=0 \
+  VIRTIO_RX_ROOT=$(CURDIR) VIRTIO_RX_BUILD=$(CURDIR)/$(BUILD) \
+  VIRTIO_RX_NETLIST=$(abspath $(NETLIST)) VIRTIO_RX_SDC=$(abspath $(FLOW_SDC))
+
+# Write a stage's database as DEF in a fresh session
+WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit scripts/write_def.tcl > $(2).log 2>&1
+
+# Write a stage's database as a Verilog netlist without physical cells
+WRITE_NETLIST = ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(2).log 2>&1
+
+# Rewrite a hash file only when the content of its inputs changes
+define hash_inputs
+	@mkdir -p $(STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py flow/layer_rc.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/m7_reserve.tcl \
+  $(wildcard flow/outline.mk tools/tools.mk)
+PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
+CTS_INPUTS := $(STAMPS)/place.sha flow/cts.tcl flow/cts_post.tcl scripts/clock_report.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl
+FINAL_INPUTS := $(STAMPS)/route.sha
+VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl
+
+.PHONY: flow floorplan place cts route final views picture check-floorplan timing FORCE
+
+flow: route
+
+# Stage hashes
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call hash_inputs,$(FLOORPLAN_INPUTS))
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call hash_inputs,$(PLACE_INPUTS))
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call hash_inputs,$(CTS_INPUTS))
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call hash_inputs,$(ROUTE_INPUTS))
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call hash_inputs,$(FINAL_INPUTS))
+$(STAMPS)/views.sha: $(VIEWS_INPUTS) FORCE
+	$(call hash_inputs,$(VIEWS_INPUTS))
+
+# Floorplan, macros, pins, grid and scan flops
+floorplan: $(BUILD)/floorplan/$(DESIGN).def
+$(BUILD)/floorplan/$(DESIGN).def: $(STAMPS)/floorplan.sha
+	@test -n "$(OPENROAD_EXE)" || (echo "OPENROAD_EXE is not set (tools/tools.mk)"; exit 1)
+	@echo "floorplan: sizing the outline"
+	@mkdir -p $(BUILD)/floorplan $(RESULTS) $(LOGS)
+	python3 flow/floorplan.py --netlist $(NETLIST) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --output $(BUILD)/floorplan/outline.mk
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	$(call WRITE_DEF,$(RESULTS)/2_floorplan.odb,$@)
+
+# Placement and scan stitching
+place: $(BUILD)/place/$(DESIGN).def
+$(BUILD)/place/$(DESIGN).def: $(BUILD)/floorplan/$(DESIGN).def $(STAMPS)/place.sha
+	@mkdir -p $(BUILD)/place
+	$(ORFS) do-place
+	$(call WRITE_DEF,$(RESULTS)/3_place.odb,$@)
+
+# Clock tree
+cts: $(BUILD)/cts/$(DESIGN).def
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/place/$(DESIGN).def $(STAMPS)/cts.sha
+	@mkdir -p $(BUILD)/cts
+	$(ORFS) do-cts
+	$(call WRITE_DEF,$(RESULTS)/4_cts.odb,$@)
+
+# Global and detailed routing
+route: $(BUILD)/route/$(DESIGN).def $(BUILD)/route/$(DESIGN).v
+$(BUILD)/route/$(DESIGN).def: $(BUILD)/cts/$(DESIGN).def $(STAMPS)/route.sha
+	@mkdir -p $(BUILD)/route
+	@echo "route: global and detailed routing"
+	@rm -f $(REPORTS)/5_route_drc.rpt
+	$(ORFS) do-route
+	@test -f $(REPORTS)/5_route_drc.rpt || { echo "route: the router wrote no violation report"; exit 1; }
+	$(call WRITE_DEF,$(RESULTS)/5_route.odb,$@)
+$(BUILD)/route/$(DESIGN).v: $(BUILD)/route/$(DESIGN).def
+	@echo "route: writing the routed netlist"
+	$(call WRITE_NETLIST,$(RESULTS)/5_route.odb,$@)
+
+# Final database, GDS and DEF
+final: $(BUILD)/final/$(DESIGN).gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).def $(STAMPS)/final.sha
+	@mkdir -p $(BUILD)/final
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(BUILD)/final/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(BUILD)/final/$(DESIGN).v
+	cp $(RESULTS)/6_final.gds $@
+
+# Hand-off views, each corner's timing written in a session of its own
+views: $(BUILD)/views/$(DESIGN).sdc
+$(BUILD)/views/$(DESIGN).sdc: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha
+	@mkdir -p $(BUILD)/views
+	@echo "views: timing views from the final database, without the ports' driving cells"
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/7_views.spef
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/7_views.sdc
+	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=slow do-generate_abstract
+	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=fast do-generate_abstract
+	for corner in slow fast; do \
+	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_CORNER=$$corner RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$(BUILD)/views/$(DESIGN)_$$corner.spef $(OPENROAD_EXE) -exit scripts/write_spef.tcl \
+	    > $(BUILD)/views/$(DESIGN)_$$corner.spef.log 2>&1 || exit 1; \
+	done
+	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(RESULTS)/$(DESIGN).lef $(BUILD)/views/
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/views/
+	cp $(RESULTS)/6_final.sdc $@
+
+# Layout picture of the latest stage
+PICTURE_DEF = $(lastword $(wildcard $(BUILD)/place/$(DESIGN).def $(BUILD)/cts/$(DESIGN).def \
+  $(BUILD)/route/$(DESIGN).def $(BUILD)/final/$(DESIGN).def))
+picture: $(BUILD)/place/$(DESIGN).def scripts/layout_picture.tcl
+	@mkdir -p $(BUILD)/picture doc/images
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(PICTURE_DEF) PICTURE_WIDTH=800 \
+	  PNG_FILE=doc/images/$(DESIGN)_layout.png openroad -no_init -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/picture/$(DESIGN).log 2>&1
+	@tail -n 1 $(BUILD)/picture/$(DESIGN).log
+
+# Slow-corner timing of one stage (STAGE = place, cts or route)
+STAGE ?= place
+STAGE_ODB = $(RESULTS)/$(if $(filter place,$(STAGE)),3_place,$(if $(filter cts,$(STAGE)),4_cts,5_route)).odb
+timing:
+	@mkdir -p $(BUILD)/timing
+	SLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" ODB_FILE=$(STAGE_ODB) SDC_FILE=$(FLOW_SDC) \
+	  LAYER_RC_TCL=flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) CLOCKS_BUILT=$(if $(filter place,$(STAGE)),0,1) \
+	  $(OPENROAD_EXE) -exit scripts/stage_timing.tcl > $(BUILD)/timing/$(STAGE).txt 2>&1
+	@grep -A1 -E "^(worst slack|tns)" $(BUILD)/timing/$(STAGE).txt || tail -n 5 $(BUILD)/timing/$(STAGE).txt
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD)/place/$(DESIGN).def
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+	  --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --chains $(BUILD)/scan_chains.txt --config flow/config.mk \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+
+# Sign-off command and its folders
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
+# The whole run needs about 30 GB on four cores at this size
+SIGNOFF_FULL_CORES ?= 4
+OPENROAD ?= openroad
+CHECKS := $(BUILD)/checks
+
+.PHONY: ci function early route-report flow-gate scan-shift xprop b0-impact clock-balance signoff
+
+# Function checks of the sign-off command
+function:
+	@echo "function: lock, design, bench, coverage and mutants into $(BUILD)/signoff_function"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff_function
+
+# Constraints and taps of the placed design
+early: $(BUILD)/place/$(DESIGN).def
+	@echo "early: constraints and taps of $(BUILD)/place/$(DESIGN).def"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD)/place/$(DESIGN).def \
+	  --out $(BUILD)/signoff_early
+
+# Timing, connections, macros and router violations of the routed design
+ROUTE_REPORT := $(BUILD)/route_report/route_report.txt
+route-report: $(ROUTE_REPORT)
+$(ROUTE_REPORT): $(BUILD)/route/$(DESIGN).def scripts/route_report.tcl
+	@mkdir -p $(dir $@)
+	@echo "route-report: extracted timing and checks of $(RESULTS)/5_route.odb, log in $(basename $@).log"
+	@rm -f $@
+	@ODB_FILE=$(RESULTS)/5_route.odb SDC_FILE=$(RESULTS)/5_route.sdc DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	  REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) \
+	  $(OPENROAD_EXE) -exit scripts/route_report.tcl > $(basename $@).log 2>&1 \
+	  || { tail -n 20 $(basename $@).log; exit 1; }
+	@grep '^route_report:' $(basename $@).log
+
+# Hold the routed design to the bars, less the pending rows
+flow-gate: $(ROUTE_REPORT)
+	$(PYTHON) scripts/flow_gate.py $(ROUTE_REPORT) --design $(DESIGN) --pending signoff/pending \
+	  --logs $(LOGS) --sdc-messages $(ROUTER_SDC_MESSAGES)
+
+# Shift through every scan chain of the final netlist
+scan-shift: $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --chains $(BUILD)/scan_chains.txt \
+	  --work $(CHECKS)/scan_shift
+
+# No unknown control output after reset, four-state
+XPROP_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+xprop: $(BUILD)/final/$(DESIGN).gds
+	XPROP_SIMULATOR="$(XPROP_SIMULATOR)" $(PYTHON) scripts/xprop_reset.py $(XPROP_NETLIST) \
+	  --work $(CHECKS)/xprop_reset
+
+# Work that the B0 rules leave to an ECO
+b0-impact: $(BUILD)/views/$(DESIGN).sdc
+	@mkdir -p $(CHECKS)/b0_impact
+	@echo "b0-impact: log in $(CHECKS)/b0_impact.log"
+	@DEF_FILE=$(BUILD)/final/$(DESIGN).def SPEF_SLOW=$(BUILD)/views/$(DESIGN)_slow.spef \
+	  SPEF_FAST=$(BUILD)/views/$(DESIGN)_fast.spef SDC_FILE=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT_DIR=$(CHECKS)/b0_impact NUM_THREADS=4 $(OPENROAD) -exit scripts/b0_impact.tcl \
+	  > $(CHECKS)/b0_impact.log 2>&1 || { tail -n 20 $(CHECKS)/b0_impact.log; exit 1; }
+	@grep '^b0_impact:' $(CHECKS)/b0_impact.log
+
+# Clock insertion balance at both corners
+clock-balance: $(BUILD)/views/$(DESIGN).sdc
+	@mkdir -p $(CHECKS)
+	@for corner in slow fast; do \
+	  echo "clock-balance: $$corner corner, log in $(CHECKS)/clock_balance_$$corner.log"; \
+	  DEF_FILE=$(BUILD)/final/$(DESIGN).def SPEF_FILE=$(BUILD)/views/$(DESIGN)_$$corner.spef CORNER=$$corner \
+	    SDC_FILE=$(FLOW_SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=4 $(OPENROAD) -exit scripts/clock_balance.tcl \
+	    > $(CHECKS)/clock_balance_$$corner.log 2>&1 || { tail -n 20 $(CHECKS)/clock_balance_$$corner.log; exit 1; }; \
+	  grep '^clock_balance:' $(CHECKS)/clock_balance_$$corner.log; \
+	done
+
+# Whole sign-off run and the project's own checks
+# Every check runs; the target fails at the end if any of them failed.
+OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance
+signoff: views
+	@echo "signoff: whole run into build/signoff/$(DESIGN)"
+	@failed=""; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed equiv"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check SLVT_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
+
+# Continuous integration, stopping at the first failure
+CI_STEPS := tools function synth route check-floorplan early flow-gate equiv
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: all steps passed"
