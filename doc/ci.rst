@@ -1,0 +1,94 @@
+Continuous integration
+======================
+
+Each landing runs ``make ci``, which builds the block at full size through detailed routing and
+stops at the first step that fails. The function checks come first, so that a fault of the RTL
+or the bench shows before the layout is built. Which tool runs each step is told in Tools,
+under Steps and tools.
+
+Steps
+-----
+
+=====================  ============================================================================
+Step                   What passes
+=====================  ============================================================================
+``tools``              every tool of the flow is installed and prints its version
+``function``           the sign-off command's lock, design, bench, coverage and mutant checks
+``synth``              synthesis of ``rtl/*.sv`` and the SLVT share of its netlist
+``route``              floorplan, placement, scan stitching, clock tree, global and detailed
+                       routing, with the routed database written as DEF and as a netlist
+``check-floorplan``    the placed design held to the floorplan and scan targets
+``early``              the sign-off command's early run on the placed DEF
+``flow-gate``          the routed design's report held to the bars below, less the pending rows
+``equiv``              the routed netlist proved equal to the RTL
+=====================  ============================================================================
+
+``make signoff`` builds the block to GDS and its timing views, runs the whole sign-off command
+into ``build/signoff/virtio_rx``, proves the final netlist equal to the RTL and runs the
+project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``xprop``, ``b0-impact``
+and ``clock-balance``). It runs every check and fails at the end if any failed. It runs outside
+CI.
+
+Flow gate
+---------
+
+``make route-report`` reads the routed database in the router, extracts its parasitics with the
+kit's extraction rules and writes ``build/virtio_rx/route_report/route_report.txt``, one key
+and value a line. The rules hold one model, so the slow and the fast corner are timed with the
+same extracted parasitics and the libraries of their own corner, in the functional mode. No
+on-chip variation is applied.
+
+``make flow-gate`` reads that report and the router's logs, and fails on each item below that
+is not met and that no row of ``signoff/pending`` covers.
+
+==========================================  =======================================================
+Item                                        Fails when
+==========================================  =======================================================
+``slack:setup/func/slow``, ``.../fast``     the worst setup slack is negative
+``slack:hold/func/slow``, ``.../fast``      the worst hold slack is negative
+``constrained:unconstrained_endpoints``     the timer finds an unconstrained endpoint
+``constrained:unmatched_constraints``       a log line says that a constraint matches nothing
+``routing:unrouted_nets``                   a signal net with two or more pins has no wire
+``routing:router_violations``               the router's violation report lists a violation
+``grid:unconnected_supply_pins``            a power or ground pin of a cell has no net
+``placement:illegal_macros``                a macro is unplaced, outside the die or overlaps
+                                            another
+``placement:illegal_cells``                 the placement check finds a fault
+==========================================  =======================================================
+
+A row of ``signoff/pending`` is a key and a reason. Its key is ``virtio_rx:CHECK`` or
+``virtio_rx:CHECK:ITEM``, with ``*`` allowed, as for the sign-off command, so
+``virtio_rx:slack`` covers every slack item and ``virtio_rx:slack:setup/*`` covers negative
+setup slack alone. A pending item is printed and does not fail the gate. A missing report, a
+missing line, a figure that is not a number or a missing log fails the gate.
+
+``tests/cases/flow_gate_bad_report.txt`` with the rows of ``tests/cases/flow_gate_pending``
+fails on an unrouted net, three router violations, an illegal macro and a constraint that
+matches nothing, and lists the fast hold slack and the supply pins as pending.
+
+Run times
+---------
+
+The steps after ``function`` were run once by ``make ci`` into a build folder of their own, on a
+copy of the RTL, with ``NUM_CORES=4`` and ``TOOL_THREADS=4`` for the flow and synthesis and 8
+threads for the proof, while other runs loaded the machine. ``function`` was not run then, so its
+time is not known.
+
+=====================  ========  ============================================================
+Step                   Time      Result
+=====================  ========  ============================================================
+``synth``              26 s      146,808 cells
+``route``              327 s     routed with no router violation
+``check-floorplan``    128 s     passed, in a time that includes a second floorplan and
+                                 placement, as the flow's settings changed during the run
+``early``              902 s     failed on the input and output delays of the scan ports in the
+                                 functional mode
+``route-report``       12 s      slow corner setup -304.0 ps, fast corner hold -2.5 ps
+``flow-gate``          0 s       failed on slack, two unconstrained endpoints and four
+                                 constraints that match nothing
+``equiv``              32 s      EQUIVALENT (exit 0)
+=====================  ========  ============================================================
+
+``route-report``, ``flow-gate`` and ``equiv`` were run by hand on that routed database after
+``early`` stopped the run. Without ``function`` the steps took about 24 minutes, most of it in
+``early``.
