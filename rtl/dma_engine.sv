@@ -851,33 +851,22 @@ module dma_engine #(
     end
   end
 
-  // Load the output registers through clock gates of their own
-  // Each gate takes sixteen register bits, so its clock pin sits close to the
-  // registers' own arrival and wready reaches it in time. wready then meets
-  // only the gates' enables and the valid bits, and the data registers take
-  // the next beat with no hold mux.
-  localparam int W_GROUPS = 19;
-
-  logic [W_GROUPS-1:0] w_clk;
-  logic [31:0]         w_strb_next;
+  // Load the output registers through hold multiplexers
+  // wready reaches only the multiplexer selects and the valid bits. A clock
+  // gate's enable would have to arrive before the gate's own clock, which the
+  // tree sets well ahead of the registers, and its setup is longer.
+  logic [31:0] w_strb_next;
 
   assign w_beat      = ({256{w_skid_valid}} & skid_data) | ({256{~w_skid_valid}} & line_beat);
   assign w_strb_next = w_skid_valid ? skid_strb : (packet_done ? last_strb : '1);
 
-  for (genvar g = 0; g < W_GROUPS; g++) begin : g_w_gate
-    clock_gate u_w_gate (
-      .clk         (clk),
-      .enable      (w_out_load),
-      .test_enable (scan_en),
-      .gated_clk   (w_clk[g])
-    );
-  end
-
   for (genvar g = 0; g < 16; g++) begin : g_w_data
     logic [15:0] data;
 
-    always_ff @(posedge w_clk[g]) begin
-      data <= w_beat[16*g +: 16];
+    always_ff @(posedge clk) begin
+      if (w_out_load) begin
+        data <= w_beat[16*g +: 16];
+      end
     end
 
     assign dma_wdata[16*g +: 16] = data;
@@ -886,16 +875,20 @@ module dma_engine #(
   for (genvar g = 0; g < 2; g++) begin : g_w_strb
     logic [15:0] strb;
 
-    always_ff @(posedge w_clk[16 + g]) begin
-      strb <= w_strb_next[16*g +: 16];
+    always_ff @(posedge clk) begin
+      if (w_out_load) begin
+        strb <= w_strb_next[16*g +: 16];
+      end
     end
 
     assign dma_wstrb[16*g +: 16] = strb;
   end
 
-  always_ff @(posedge w_clk[18]) begin
-    w_block <= w_skid_valid ? skid_block : meta_block;
-    w_ctx   <= w_skid_valid ? skid_ctx : meta_ctx;
+  always_ff @(posedge clk) begin
+    if (w_out_load) begin
+      w_block <= w_skid_valid ? skid_block : meta_block;
+      w_ctx   <= w_skid_valid ? skid_ctx : meta_ctx;
+    end
   end
 
   // Pick the next beat with one-hot selects
