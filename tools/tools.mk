@@ -13,6 +13,14 @@ POPPY ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD_EXE ?= $(shell command -v $(LAYPNR))
 
+# Place and route settings
+# High effort adds setup repair and places new logic again. The routed design gets a repair of its own on
+# extracted wires (tools/route_repair.tcl), sourced by flow/route_check.tcl.
+export PNR_EFFORT = high
+export ROUTE_REPAIR_TCL = $(CURDIR)/tools/route_repair.tcl
+# The revision B0 ECO script, run on the routed A0 database
+B0_ECO_TCL = tools/b0_eco.tcl
+
 # Simulator commands
 POPPY_SIM = $(POPPY) sim
 POPPY_VERILATE = $(POPPY) verilate

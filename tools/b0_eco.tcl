@@ -1,0 +1,94 @@
+# Revision B0 ECO
+
+proc fail {message} {
+  puts "b0_eco: FAIL, $message"
+  exit 2
+}
+
+foreach name {IN_ODB OUT_ODB SDC_FILES PLATFORM_DIR SIGNAL_LAYERS CLOCK_LAYERS LAYER_ADJUSTMENT ROUNDS HOLD_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set_thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+
+# Read both corners' libraries
+set lib_dir [file join $::env(PLATFORM_DIR) lib NLDM]
+define_corners slow fast
+foreach {corner code} {slow SS fast FF} {
+  foreach flavour {LVT RVT SLVT} {
+    foreach pattern [list AO_${flavour}_${code}_nldm_211120.lib.gz INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
+                       OA_${flavour}_${code}_nldm_211120.lib.gz SIMPLE_${flavour}_${code}_nldm_211120.lib.gz \
+                       SEQ_${flavour}_${code}_nldm_220123.lib] {
+      read_liberty -corner $corner [file join $lib_dir asap7sc7p5t_$pattern]
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64} {
+    read_liberty -corner $corner [file join $lib_dir $macro.lib]
+  }
+}
+
+# Read the routed A0 database with the B0 constraints
+puts "b0_eco: reading $::env(IN_ODB)"
+read_db $::env(IN_ODB)
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  puts "b0_eco: constraints $sdc"
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+source [file join $::env(PLATFORM_DIR) setRC.tcl]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+set rcx_rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
+# Hold the clock tree, the registers and the macros where they stand
+set block [ord::get_db_block]
+set held 0
+set queue {}
+foreach port {clk ctrl_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]
+      || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "b0_eco: $held clock tree cells, registers and macros held"
+
+# Repair hold and transition on extracted wires
+# Each round routes its changes and extracts again; cells stay where they are and setup is kept.
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds $::env(ROUNDS) \
+  -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
+
+# Report the result on a fresh extraction
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rcx_rules
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+puts [format "b0_eco: setup %.2f ps, hold %.2f ps, %d transition and %d load violations" \
+  [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+write_db $::env(OUT_ODB)
+puts "b0_eco: wrote $::env(OUT_ODB)"
