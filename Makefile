@@ -50,11 +50,11 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py flow
   $(wildcard flow/outline.mk tools/tools.mk)
 PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.sha flow/cts.tcl flow/cts_post.tcl scripts/clock_report.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl tools/route_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route.sha
 VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl
 
-.PHONY: flow floorplan place cts route final views picture check-floorplan timing FORCE
+.PHONY: flow floorplan place cts route final views picture check-floorplan timing b0 b0-budget FORCE
 
 flow: route
 
@@ -140,6 +140,42 @@ $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha
 	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(RESULTS)/$(DESIGN).lef $(BUILD)/views/
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/views/
 	cp $(RESULTS)/6_final.sdc $@
+
+# Revision B0
+# The ECO repairs hold and transition under the B0 rules on the routed A0 database, with the clock tree,
+# registers and macros held, and the flow's own finishing steps then give B0 its fill, reports and GDS.
+B0_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/b0
+B0_SDC := constraints/b0_aging.sdc
+B0_ROUNDS ?= 3
+B0_HOLD_MARGIN ?= 5
+B0_INPUTS := $(STAMPS)/final.sha $(B0_SDC) $(B0_ECO_TCL)
+ORFS_B0 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=b0,$(ORFS))
+config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+$(STAMPS)/b0.sha: $(B0_INPUTS) FORCE
+	$(call hash_inputs,$(B0_INPUTS))
+
+b0: $(BUILD)/b0/$(DESIGN).gds
+$(BUILD)/b0/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/b0.sha
+	@mkdir -p $(BUILD)/b0 $(B0_RESULTS) $(BUILD)/orfs/logs/asap7/$(DESIGN)/b0
+	@echo "b0: ECO on $(RESULTS)/6_final.odb, log in $(BUILD)/b0/eco.log"
+	cat $(RESULTS)/6_final.sdc $(B0_SDC) > $(B0_RESULTS)/5_route.sdc
+	@IN_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(B0_RESULTS)/5_route.odb SDC_FILES=$(B0_RESULTS)/5_route.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) ROUNDS=$(B0_ROUNDS) HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	  SIGNAL_LAYERS=$(call config_value,MIN_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  CLOCK_LAYERS=$(call config_value,MIN_CLK_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT) \
+	  $(OPENROAD_EXE) -exit $(B0_ECO_TCL) > $(BUILD)/b0/eco.log 2>&1 || { tail -n 20 $(BUILD)/b0/eco.log; exit 1; }
+	@grep '^b0_eco:' $(BUILD)/b0/eco.log
+	$(ORFS_B0) do-finish do-gds
+	cp $(B0_RESULTS)/6_final.def $(BUILD)/b0/$(DESIGN).def
+	cp $(B0_RESULTS)/6_final.v $(BUILD)/b0/$(DESIGN).v
+	cp $(B0_RESULTS)/6_final.gds $@
+
+# Hold the B0 changes to their budget against the A0 layout
+b0-budget: $(BUILD)/b0/$(DESIGN).gds
+	$(PYTHON) scripts/b0_budget.py --start $(BUILD)/final/$(DESIGN).def --final $(BUILD)/b0/$(DESIGN).def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Layout picture of the latest stage
 PICTURE_DEF = $(lastword $(wildcard $(BUILD)/place/$(DESIGN).def $(BUILD)/cts/$(DESIGN).def \
@@ -252,6 +288,13 @@ signoff: views
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check SLVT_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
 	done; \
+	echo "signoff: revision B0 into build/signoff/$(DESIGN)_b0"; \
+	if $(MAKE) --no-print-directory b0; then \
+	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN)_b0 || failed="$$failed b0-sign-off"; \
+	  $(MAKE) --no-print-directory b0-budget || failed="$$failed b0-budget"; \
+	else \
+	  failed="$$failed b0"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 

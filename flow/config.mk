@@ -30,6 +30,8 @@ else
 endif
 # Pins are placed by script with the outline, which also keeps the flow's pin placer from moving them.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+# The write data registers stand in a region this deep along their pin band
+export PORT_REGISTER_DEPTH_UM = 15
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -52,6 +54,10 @@ export TNS_END_PERCENT = 100
 # estimates, and revision B0 lowers the data transition limit from 150 ps to 110 ps.
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
+# The routed repair aims at margins of its own, since the flow passes the two above only to the stages before
+# routing. Sign-off read setup about 6 ps worse than the router's extraction on r09, so it aims 10 ps on.
+export ROUTED_SETUP_MARGIN = 10
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Clock tree
 # Timing repair waits for the hook, which reads the constraints again once the tree exists.
@@ -62,6 +68,16 @@ export CLOCK_REPORT_TCL = $(VIRTIO_RX_ROOT)/scripts/clock_report.tcl
 export FLOW_CONSTRAINTS = $(VIRTIO_RX_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_PS = 10
+# A clock gate whose enable misses setup drives its registers straight if they are this many or fewer and
+# stand with it in a box of this half perimeter, and takes delay buffers of this cell in front of its clock
+# pin while they help. Wider groups kept clock slews of 180 to 310 ps without their branch (r10, r13, r14).
+export LATE_GATE_SINKS = 24
+export LATE_GATE_SPAN_UM = 20
+export LATE_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
+# Sign-off holds registers on port paths to 5% of the period or 30 ps around the clock's mean arrival. Registers
+# that the sign-off configuration lists as clocked apart for pin timing are named here; there are none.
+export PORT_REGISTER_WINDOW_PS = 25
+export PORT_REGISTER_OFFSET =
 # SRAM clock buffers move to an earlier net of the register tree until their macro's input hold slack reaches
 # the margin plus this much, while their input slew stays under the branch limit and the input setup slack above
 # the floor.

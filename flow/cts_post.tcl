@@ -24,7 +24,7 @@ proc clock_tree_nets {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match sram_clock_* [$inst getName]]} {
+          || [string match sram_clock_* [$inst getName]] || [string match late_gate* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -144,6 +144,223 @@ set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Move the branch delay of small gates above the gate
+# The tree builder clocks a gate from a leaf and buffers the branch below it, so the gate's clock pin runs
+# up to 150 ps ahead of its registers and an enable from a port misses setup (run r09: the write data
+# gates on dma_wready, -120 ps after the tree). A gate that misses setup and clocks a few registers that
+# stand close around it drives them straight. Delay buffers then go in front of the clock pin of every
+# gate that misses setup, until its enable meets setup or the worse of its enable slack and its registers'
+# slack stops improving. Registers on a port keep their clock within the window of the clock's mean that
+# sign-off allows them, and are first brought back into it, except those that the sign-off configuration
+# lists as clocked apart for pin timing.
+proc gate_branch {net} {
+  set sinks {}
+  set buffers {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+
+# Worst setup slack of a gate's enable and of the pins of the registers that it clocks, in ps
+proc gate_worst_slack {name sinks} {
+  set worst [get_property [get_pins $name/ENA] slack_max]
+  foreach iterm $sinks {
+    foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+      if {[get_property $pin direction] eq "output" || [get_property $pin name] in {D SI}} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} {
+          set worst [expr {min($worst, $slack)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Whether a net reaches a port through buffers and inverters alone, forward or backward
+proc reaches_port {net forward} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      if {$forward && [$iterm isInputSignal]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {!$forward && [$iterm isOutputSignal]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Clock pins of the registers among a gate's sinks that drive or take a port, less those clocked apart on purpose
+proc port_register_pins {sinks} {
+  set pins {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set apart 0
+    foreach pattern $::env(PORT_REGISTER_OFFSET) {
+      if {[string match $pattern [$inst getName]]} {
+        set apart 1
+      }
+    }
+    if {$apart} {
+      continue
+    }
+    set data [$inst findITerm D]
+    set output [$inst findITerm QN]
+    if {($data ne "NULL" && [reaches_port [$data getNet] 0]) || ($output ne "NULL" && [reaches_port [$output getNet] 1])} {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Earliest and latest clock arrival of a list of pins, in ps
+proc arrival_range {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  return [list $low $high]
+}
+
+set gate_sink_limit $::env(LATE_GATE_SINKS)
+set gate_delay_cell $::env(LATE_GATE_DELAY_CELL)
+set gate_span_limit $::env(LATE_GATE_SPAN_UM)
+set port_window $::env(PORT_REGISTER_WINDOW_PS)
+set means [clock_mean_arrivals {clk ctrl_clk}]
+set late_gates 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates [$inst getName]
+  }
+}
+foreach name $gates {
+  set inst [$block findInst $name]
+  set enable_slack [get_property [get_pins $name/ENA] slack_max]
+  if {![string is double -strict $enable_slack] || $enable_slack >= 0} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set root [clock_root_net [$clock_iterm getNet]]
+  if {![dict exists $means $root]} {
+    continue
+  }
+  set mean [dict get $means $root]
+  set gated [[$inst findITerm GCLK] getNet]
+  lassign [gate_branch $gated] sinks buffers
+  set port_pins [port_register_pins $sinks]
+
+  # Drive the registers straight from a small gate that stands among them
+  set removed 0
+  lassign [$inst getLocation] low_x low_y
+  set high_x $low_x
+  set high_y $low_y
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set low_x [expr {min($low_x, $pin_x)}]
+    set low_y [expr {min($low_y, $pin_y)}]
+    set high_x [expr {max($high_x, $pin_x)}]
+    set high_y [expr {max($high_y, $pin_y)}]
+  }
+  set span [expr {($high_x - $low_x + $high_y - $low_y) / double($dbu)}]
+  if {[llength $sinks] <= $gate_sink_limit && $span <= $gate_span_limit} {
+    foreach iterm $sinks {
+      if {[$iterm getNet] ne $gated} {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL" && $output ne $gated} {
+        odb::dbNet_destroy $output
+      }
+    }
+    set removed [llength $buffers]
+    estimate_parasitics -placement
+  }
+
+  # Delay the gate's clock while that helps
+  lassign [$inst getLocation] x y
+  set before [get_property [get_pins $name/CLK] arrival_max_rise]
+  set worst [gate_worst_slack $name $sinks]
+  set added 0
+  for {set step 0} {$step < 8} {incr step} {
+    set early 0
+    if {[llength $port_pins] > 0} {
+      lassign [arrival_range $port_pins] low high
+      set early [expr {$low < $mean - $port_window}]
+    }
+    if {!$early && [get_property [get_pins $name/ENA] slack_max] >= 0} {
+      break
+    }
+    set input [$clock_iterm getNet]
+    insert_buffer -net [$input getName] -load_pins [get_pins $name/CLK] -buffer_cell $gate_delay_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name late_gate_$late_gates -net_name late_gate_$late_gates
+    estimate_parasitics -placement
+    set trial [gate_worst_slack $name $sinks]
+    set late 0
+    if {[llength $port_pins] > 0} {
+      lassign [arrival_range $port_pins] low high
+      set late [expr {$high > $mean + $port_window}]
+    }
+    if {$late || (!$early && $trial <= $worst)} {
+      set delay [lindex [net_driver [$clock_iterm getNet]] 0]
+      set branch [$clock_iterm getNet]
+      $clock_iterm disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $branch
+      $clock_iterm connect $input
+      estimate_parasitics -placement
+      break
+    }
+    set worst $trial
+    incr added
+  }
+  set range ""
+  if {[llength $port_pins] > 0} {
+    lassign [arrival_range $port_pins] low high
+    set range [format ", %d on ports at %.1f to %.1f ps from the mean" [llength $port_pins] [expr {$low - $mean}] \
+      [expr {$high - $mean}]]
+  }
+  puts [format "cts: %s clocks %d registers%s, %d branch buffers out, %d delay buffers in, clock %.1f to %.1f ps, enable slack %.1f to %.1f ps, worst %.1f ps" \
+    $name [llength $sinks] $range $removed $added $before [get_property [get_pins $name/CLK] arrival_max_rise] \
+    $enable_slack [get_property [get_pins $name/ENA] slack_max] [gate_worst_slack $name $sinks]]
+  incr late_gates
+}
+puts "cts: $late_gates clock gates with their branch delay above the gate"
+detailed_placement
 
 # Balance the mean insertion delay of the two clocks with buffers at the earlier root
 set limit $::env(CLOCK_BALANCE_PS)

@@ -84,16 +84,61 @@ proc place_group {ports edge from to layers} {
 
 set ::placed [dict create]
 
-# Place the packet stream on the west edge
-set stream [ordered_ports {rx_axis_tvalid rx_axis_tready rx_axis_tdest* rx_axis_tuser* rx_axis_tdata* \
-  rx_axis_tkeep* rx_axis_tlast}]
-place_group $stream west [expr {0.04 * $::die_h}] [expr {0.96 * $::die_h}] {M4 M6}
-
 # Place the host write port on the east edge
-set host [ordered_ports {dma_awvalid dma_awready dma_awid* dma_awaddr* dma_awlen* dma_awsize* dma_awburst* \
-  dma_awcache* dma_awprot* dma_wvalid dma_wready dma_wdata* dma_wstrb* dma_wlast dma_bvalid dma_bready dma_bid* \
-  dma_bresp*}]
-place_group $host east [expr {0.04 * $::die_h}] [expr {0.96 * $::die_h}] {M4 M6}
+# The write data pins stand in a band of their own, at a fifth of the edge's spread pitch, with the
+# valid, ready and last pins at its centre. dma_wready opens the gates of every write data register, and
+# those registers drive their pins straight, so the band sets both the ready fanout's reach and the
+# output wires (runs r07 and r08: about 100 ps of buffers along a 160 um band).
+proc bit_range {bus first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+set address [ordered_ports {dma_awvalid dma_awready dma_awid* dma_awaddr* dma_awlen* dma_awsize* dma_awburst* \
+  dma_awcache* dma_awprot*}]
+set data [concat [bit_range dma_wdata 0 127] [bit_range dma_wstrb 0 15] {dma_wvalid dma_wready dma_wlast} \
+  [bit_range dma_wstrb 16 31] [bit_range dma_wdata 128 255]]
+set response [ordered_ports {dma_bvalid dma_bready dma_bid* dma_bresp*}]
+set data_from [expr {0.30 * $::die_h}]
+set data_to [expr {$data_from + 0.28 * [llength $data]}]
+place_group $address east [expr {0.04 * $::die_h}] [expr {0.27 * $::die_h}] {M4 M6}
+place_group $data east $data_from $data_to {M4 M6}
+place_group $response east [expr {$data_to + 2.0}] [expr {$data_to + 2.0 + 0.56 * [llength $response]}] {M4 M6}
+
+# Keep the write data registers against the band
+# The registers drive their pins straight, and placement drew them toward the line store, so a buffer chain
+# of about 100 ps followed their clock-to-output (run r12: dma_wdata -7 ps). A region along the band
+# holds them, and other cells may share it.
+set core [$block getCoreArea]
+set depth [expr {int($::env(PORT_REGISTER_DEPTH_UM) * $dbu)}]
+set region [odb::dbRegion_create $block write_data_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - $depth}] [expr {int($data_from * $dbu)}] [$core xMax] \
+  [expr {int($data_to * $dbu)}]
+set group [odb::dbGroup_create $region write_data_registers]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern {u_dma_engine.g_w_data* u_dma_engine.g_w_strb*} {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+puts [format "pins: %d write data registers within %.1f um of the east edge" $members \
+  $::env(PORT_REGISTER_DEPTH_UM)]
+
+# Place the packet stream on the west edge
+# As on the east edge, the data pins stand in a band at a fifth of the spread pitch with the controls at its
+# centre, since tvalid enables the line ring's clock gates (run r09: rx_axis_tvalid into the ring gates).
+set stream [concat [bit_range rx_axis_tdata 0 127] [bit_range rx_axis_tkeep 0 15] \
+  [ordered_ports {rx_axis_tvalid rx_axis_tready rx_axis_tlast rx_axis_tdest* rx_axis_tuser*}] \
+  [bit_range rx_axis_tkeep 16 31] [bit_range rx_axis_tdata 128 255]]
+set stream_from [expr {0.06 * $::die_h}]
+place_group $stream west $stream_from [expr {$stream_from + 0.28 * [llength $stream]}] {M4 M6}
 
 # Place buffer records over the buffer store and used records east of them
 place_group [ordered_ports {buf_valid buf_ready buf_data*}] north [expr {0.06 * $::die_w}] [expr {0.36 * $::die_w}] {M5}

@@ -1,5 +1,10 @@
 # Routed design check
 
+# Repair timing on the routed wires, where the tool settings give a script for it
+if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
+  source $::env(ROUTE_REPAIR_TCL)
+}
+
 # Extract the routed parasitics and time with them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
