@@ -26,8 +26,15 @@ Step                   What passes
 ``make signoff`` builds the block to GDS and its timing views, runs the whole sign-off command
 into ``build/signoff/virtio_rx``, proves the final netlist equal to the RTL and runs the
 project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``xprop``, ``b0-impact``
-and ``clock-balance``). It runs every check and fails at the end if any failed. It runs outside
-CI.
+and ``clock-balance``). It then builds revision B0 by its ECO (``make b0``), runs the sign-off
+command on ``signoff/virtio_rx_b0.toml`` into ``build/signoff/virtio_rx_b0`` and holds the ECO to
+its budget (``make b0-budget``). It runs every check and fails at the end if any failed. It runs
+outside CI.
+
+``scripts/b0_budget.py`` fails on ``tests/cases/b0_budget_moved.def`` against
+``tests/cases/b0_budget_start.def``, where one register moved and a large buffer was added to a
+layout of four cells: two of four instances changed, buffer area 30% of the cell area, and one
+register moved. Against itself the start layout passes.
 
 Flow gate
 ---------
