@@ -504,8 +504,17 @@ east     AXI4 write                                                  393    M4, 
 south    AXI4-Lite, interrupt, clocks, resets, scan and test         185    M5
 =======  ==========================================================  =====  =======
 
-The 393 east pins need about 0.55 um of a 215 um edge each, against track pitches of
-48 nm on M4 and 64 nm on M6.
+The write data, strobe, valid, ready and last pins stand in one band of the east edge at
+0.28 um a pin (about 82 um), with ``dma_wvalid``, ``dma_wready`` and ``dma_wlast`` at its
+centre, the address channel below it and the response channel above it.
+The stream's data, keep and control pins stand in the same kind of band on the west edge
+(about 88 um), with ``rx_axis_tvalid`` and ``rx_axis_tready`` at its centre.
+A ready or valid pin decides the loading of every register of its band, and those
+registers take or drive their pins straight, so the band's length sets both the reach of
+the ready or valid and the port wires (*r09 to r17: pin bands and gate clocks*).
+The write data and strobe registers are placed in a region 15 um deep along their band.
+Pins alternate between M4 and M6, so each layer has a pin every 0.56 um, about every
+twelfth M4 track (48 nm pitch) and every ninth M6 track (64 nm pitch).
 Signals use M1 to M7.
 M7 is vertical with a 64 nm pitch, and every third M7 track is reserved for the tile's
 buses by routing blockages made from the track grid.
@@ -548,6 +557,16 @@ twice.
 The flow balances the mean insertion delay of the two trees to within 10 ps, which
 bounds the skew on the crossing paths.
 Clock gates are ``clock_gate`` wrappers over ICG cells, with ``scan_en`` as test enable.
+The tree builder clocks a gate from a leaf and buffers its branch, so a gate's clock pin
+runs up to 150 ps ahead of its registers.
+Where a gate's enable then misses setup, a small gate (24 registers or fewer, standing
+within a box of 20 um half perimeter) drives its registers straight, and delay buffers go
+in front of the clock pin of any such gate while they help the worse of its enable and its
+registers.
+Registers on a port stay within 25 ps of their clock's mean arrival.
+The write data and strobe registers, which ``dma_wready`` holds, load through hold
+multiplexers rather than clock gates, because a gate's enable must settle before the gate's
+own early clock and its setup is about 50 ps (*r09 to r17: pin bands and gate clocks*).
 Clock nets are held to 90 ps transition, and data nets to 150 ps in A0 and 110 ps
 in B0.
 Hold uncertainty is 5 ps in A0 and 10 ps in B0, at SS and FF.
@@ -622,6 +641,19 @@ the cell area.
 The first routed A0 database is measured against the B0 rules before RTL freeze to
 choose A0's margins, and both budgets are recomputed then from the measured instance
 count and cell area.
+
+``make b0`` runs the ECO on A0's final database.
+It reads both corners and each mode's constraints followed by the B0 rules, holds every
+cell of the clock trees, every register and clock gate and every macro, and repairs hold
+and transition on extracted wires in rounds, each one routed and extracted again.
+Cells stay where they are and no logic is restructured, so only sizes and new buffers
+differ from A0.
+The flow's own fill, report and GDS steps then finish B0.
+``make b0-budget`` compares the B0 layout with A0's: instances added, removed, resized
+or moved against 3%, the area of added buffers against 7% of the cell area, and no
+register or clock gate moved, resized or removed.
+B0's sign-off configuration has A0's limits, the B0 rules in every mode, and a frozen
+table that holds ports, pins, outline, clock tree and logic to A0's layout.
 
 Sizing parameter
 ----------------
@@ -725,10 +757,10 @@ replay, so the models do not check the block's rule for that case.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``cbf8f58``, after the bench passed all its runs on it and the
-first whole sign-off run (r05) was made on its layout.
+The RTL was frozen after the bench passed all its runs and the first whole sign-off run (r05)
+was made on its layout.
 From then on an RTL change needs a reason from a report, a review or a failing test.
-The r05 report already gives two such reasons: ``dma_wready`` drives a clock gate's enable
-and ``rx_axis_tvalid`` reaches the ingress first-beat registers through several gates, so
-both inputs must be registered before they fan out.
+It has changed once since, for the paths of the routed reports of r06 and r07 (*r06 to r08:
+timing rework after the first sign-off run*).
+The frozen RTL is the one of commit ``77442e6``.
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply to it.
