@@ -257,6 +257,13 @@ def records_case():
     case.fill(3, iova_of(3, 20), 0x41250)
     case.fill(3, iova_of(3, 21), 0x413A7)
 
+    # Region 0 of device 10 ends at page 2^38, above the GPA page in the top byte only
+    case.queue(10, 10)
+    case.regions(10, 0,
+                 vm.make_region(0x40A00, 1 << 38, 0x800000 - 0x40A00),
+                 vm.make_region(0, 0, 0, valid=False))
+    case.fill(10, iova_of(10, 0), 0x40A05)
+
     # Record checks with no lookup
     case.step(STEP_MEASURE_LATENCY, 1)
     case.record(iova_of(0, 0, 0x010), 2048, 1, 0)
@@ -280,7 +287,7 @@ def records_case():
     case.read(vm.ADDR_REQ_COUNT, 0x7F)
     case.read(vm.ADDR_CNT_MISS_REQUESTS)
 
-    # Hit with no region, lowest way, lowest region, wrapped offset
+    # Hit with no region, lowest way, lowest region, wrapped offset, wide region
     case.record(iova_of(6, 9, 0x40), 1024, 20, 6)
     case.record(iova_of(6, 0, 0x20), 1024, 21, 6)
     case.record(iova_of(5, 10, 0x400), 1024, 30, 5)
@@ -288,6 +295,7 @@ def records_case():
     case.record(iova_of(4, 11, 0x200), 2048, 50, 4)
     case.record(iova_of(3, 20, 0x100), 1024, 80, 3)
     case.record(iova_of(3, 21), 2048, 81, 3)
+    case.record(iova_of(10, 0, 0x300), 1024, 90, 10)
     case.wait_records()
     case.packet(6, 700)
     case.packet(6, 333)
@@ -296,6 +304,7 @@ def records_case():
     case.packet(4, 65)
     case.packet(3, 900)
     case.packet(3, 2048)
+    case.packet(10, 777)
     case.wait_used()
 
     # Write response error on one host page
