@@ -9,7 +9,9 @@ include tools/tools.mk
 -include model/model.mk
 
 NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(DESIGN).v)
-FLOW_SDC ?= constraints/func.sdc
+# The layout reads the functional constraints with an early arrival on the reset pins (constraints/layout_resets.sdc)
+FLOW_SDC ?= $(BUILD)/constraints/func_layout.sdc
+LAYOUT_SDC_PARTS := constraints/func.sdc constraints/layout_resets.sdc
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 LOGS := $(BUILD)/orfs/logs/asap7/$(DESIGN)/base
@@ -30,6 +32,11 @@ WRITE_DEF = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit scripts/write_def.
 
 # Write a stage's database as a Verilog netlist without physical cells
 WRITE_NETLIST = ODB_FILE=$(1) VERILOG_FILE=$(2) $(OPENROAD_EXE) -exit scripts/write_netlist.tcl > $(2).log 2>&1
+
+# Join the layout's constraints
+$(BUILD)/constraints/func_layout.sdc: $(LAYOUT_SDC_PARTS)
+	@mkdir -p $(dir $@)
+	cat $^ > $@
 
 # Rewrite a hash file only when the content of its inputs changes
 define hash_inputs

@@ -76,7 +76,3 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_max_delay 640 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_sync_clk.*/D]
 # ctrl_rst_n is asynchronous and reaches only the first stage of its synchroniser. Bound that route to one ctrl_clk period.
 set_max_delay 1280 -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_pins u_rst_sync_ctrl.*/D]
-# The test modes drive both pins from the tester on their clocks and check hold into the first stage.
-# The same early arrival here lets the layout repair that hold, which this mode does not need.
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$control_outside -min 0 [get_ports ctrl_rst_n]
