@@ -76,26 +76,25 @@ matches nothing, and lists the fast hold slack and the supply pins as pending.
 Run times
 ---------
 
-The steps after ``function`` were run once by ``make ci`` into a build folder of their own, on a
-copy of the RTL, with ``NUM_CORES=4`` and ``TOOL_THREADS=4`` for the flow and synthesis and 8
-threads for the proof, while other runs loaded the machine. ``function`` was not run then, so its
-time is not known.
+``.ci/run`` was run once on a clean clone of commit ``fdbd0c2``, with an empty ``HOME``, in a
+build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, sign-off checks on 8 cores), while
+a whole sign-off run on four cores loaded the machine. It passed every step in 42 minutes. The
+clone had no ``../shared/lock`` beside it, so the lock check was not applicable there.
 
 =====================  ========  ============================================================
 Step                   Time      Result
 =====================  ========  ============================================================
-``synth``              26 s      146,808 cells
-``route``              327 s     routed with no router violation
-``check-floorplan``    128 s     passed, in a time that includes a second floorplan and
-                                 placement, as the flow's settings changed during the run
-``early``              902 s     failed on the input and output delays of the scan ports in the
-                                 functional mode
-``route-report``       12 s      slow corner setup -304.0 ps, fast corner hold -2.5 ps
-``flow-gate``          0 s       failed on slack, two unconstrained endpoints and four
-                                 constraints that match nothing
-``equiv``              32 s      EQUIVALENT (exit 0)
+``tools``              1 s       four version lines
+``function``           1,306 s   bench 12 of 12 runs (48 s of simulation), coverage passes,
+                                 mutants 29 of 30 and 19 of 20 caught
+``synth``              37 s      95,657 cells, SLVT 9.16%
+``route``              489 s     routed with no router violation
+``check-floorplan``    15 s      passed
+``early``              611 s     lock, placement, exceptions, constrained and sdc passed
+``flow-gate``          12 s      passed with setup -27.95 ps at the slow corner under the
+                                 pending row for setup; hold +24.4 ps (slow), +11.7 ps (fast)
+``equiv``              50 s      EQUIVALENT (exit 0)
 =====================  ========  ============================================================
 
-``route-report``, ``flow-gate`` and ``equiv`` were run by hand on that routed database after
-``early`` stopped the run. Without ``function`` the steps took about 24 minutes, most of it in
-``early``.
+The run takes longer than the 30 minutes that CI aims at, mostly in the mutant check (about 22
+minutes) and the early run.

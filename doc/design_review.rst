@@ -70,7 +70,7 @@ each run.
      - With RVT flops at SS, E7 reaches about 650 ps against 620 ps.
      - medium
      - Flops and clock buffers are LVT, and SLVT only on the E7 sums, merge compare and read muxes. The hot-state read follows the input register.
-     - *r05: first whole sign-off run* (setup -106 ps at SS with scan flops, clock gates, OCV and uncertainty, not met; r02 had -296 ps)
+     - *r09 to r17: pin bands and gate clocks* (whole sign-off run on r16: setup -41.7 ps at SS with scan flops, clock gates, OCV and uncertainty, not met; r05 had -106 ps and r02 -296 ps)
    * - R10
      - A 15 um region-table channel leaves about 1,056 um² for about 770 um² of registers, compares and sums.
      - medium
@@ -148,7 +148,7 @@ Known misses
 The bench found two faults on the first RTL.
 A parked packet never sent its W data once 128 or more staging blocks had been handed
 out while it waited, and ``buf_ready`` stayed low while 2-beat packets arrived back to back.
-Both were fixed, and all 12 bench runs pass on the frozen RTL, in the project's own run and
-in the sign-off run r05.
-The sign-off run r05 still misses setup at SS (-106 ps), and its other misses are listed in
-``signoff/pending`` and in *r05: first whole sign-off run*.
+Both were fixed, and all 12 bench runs pass on the current RTL, in the project's own run and
+in the sign-off run on r16.
+That run still misses setup at SS (-41.7 ps) and static IR drop, and its misses are listed in
+``signoff/pending`` and in *r09 to r17: pin bands and gate clocks*.

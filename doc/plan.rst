@@ -414,8 +414,10 @@ The cell area is estimated from about 18,000 scan flops at 0.36 um² (SDFHx1 is
 11,000 um².
 The outline is fixed at RTL freeze from the synthesised area.
 The first synthesis, at ``NUM_CONTEXTS`` = 48, gave 22,502 um² of cells, and the RTL was
-then reworked for size (section Sizing parameter), so the measured row comes from the
-frozen RTL in run r05, and the outline is fixed in ``flow/outline.mk``.
+then reworked for size (section Sizing parameter), so the first measured row comes from the
+frozen RTL in run r05. The RTL changes for the routed paths of r06 and r07 added cells, so the
+outline was sized again in r09 from the netlist of commit ``77442e6`` and is fixed in
+``flow/outline.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +441,12 @@ frozen RTL in run r05, and the outline is fixed in ``flow/outline.mk``.
      - 84,695
      - 368.2 x 230.0
      - r05
+   * - measured
+     - 18,064 (scan flops in)
+     - 30,335
+     - 86,430
+     - 371.8 x 232.5
+     - r09
 
 In the estimate the macros take 41% of the core, and what is left leaves room for the
 B0 revision.
@@ -760,7 +768,8 @@ RTL freeze
 The RTL was frozen after the bench passed all its runs and the first whole sign-off run (r05)
 was made on its layout.
 From then on an RTL change needs a reason from a report, a review or a failing test.
-It has changed once since, for the paths of the routed reports of r06 and r07 (*r06 to r08:
-timing rework after the first sign-off run*).
-The frozen RTL is the one of commit ``77442e6``.
+It changed for the paths of the routed reports of r06 and r07 (*r06 to r08: timing rework
+after the first sign-off run*), which gives the RTL of commit ``77442e6``, and once more for
+the write data registers, which now hold through multiplexers (commit ``01ba834``, from the
+route reports of r12 to r15 in *r09 to r17: pin bands and gate clocks*).
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply to it.

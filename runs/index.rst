@@ -41,7 +41,7 @@ A run that decided something has a record in this folder.
      - 30,335
      - :doc:`r02_first_layout`
    * - r03
-     - reworked RTL, NUM_CONTEXTS 32 (frozen at cbf8f58)
+     - reworked RTL, NUM_CONTEXTS 32 (frozen)
      - synthesis
      - -94 (estimate)
      -
@@ -91,7 +91,7 @@ A run that decided something has a record in this folder.
      - 21,092
      - :doc:`r06_r08_timing_rework`
    * - r08
-     - RTL changes for the r07 paths (dae60ec)
+     - RTL changes for the r07 paths
      - final GDS, route report
      - -61.3
      - -3.35
@@ -100,3 +100,93 @@ A run that decided something has a record in this folder.
      - 0
      - 21,399
      - :doc:`r06_r08_timing_rework`
+   * - r09
+     - 77442e6, outline sized again
+     - final GDS, route report, sign-off slack and electrical
+     - -58.9 (sign-off -64.9)
+     - -13.9
+     - +3.4
+     - 98
+     - 0
+     - 21,932
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r10
+     - as r09, pin bands, gate clocks, routed repair
+     - final GDS, route report
+     - -7.5
+     - -0.02
+     - +12.3
+     - 84
+     - 0
+     - 21,873
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r11
+     - discarded (two flows in one folder)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r12
+     - as r10, port register window
+     - final GDS, route report
+     - -14.3
+     - -0.11
+     - +11.7
+     - 152
+     - 0
+     - 21,857
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r13
+     - as r12, write data register region
+     - final GDS, route report
+     - -44.6
+     - -0.26
+     - +10.0
+     - 53
+     - 0
+     - 21,669
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r14
+     - as r13, gates moved to their registers
+     - final GDS, route report
+     - -199.3
+     - -53.1
+     - +12.6
+     - 50
+     - 0
+     - 22,203
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r15
+     - as r13, gate branches kept where spread
+     - final GDS, route report
+     - -54.9
+     - -1.51
+     - +12.5
+     - 60
+     - 0
+     - 21,676
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r16
+     - 01ba834, write data hold multiplexers
+     - final GDS, whole sign-off run, B0 ECO
+     - -22.5
+     - -2.37
+     - +11.1
+     - 69
+     - 0
+     - 21,607
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - r17
+     - as r16, tree skew bounded
+     - final GDS, route report
+     - -47.7
+     - -8.07
+     - +13.1
+     - 96
+     - 0
+     - 21,688
+     - :doc:`r09_r17_pin_bands_and_gate_clocks`

@@ -10,7 +10,7 @@ NUM_CONTEXTS = 32, first before and then after the bench faults were fixed.
    * - figure
      - r01
      - rework
-     - frozen RTL (cbf8f58)
+     - frozen RTL
    * - cells
      - 146,808
      - 83,795

@@ -1,8 +1,8 @@
 r05: first whole sign-off run
 =============================
 
-The frozen RTL (commit cbf8f58) was synthesized (86,319 cells, 30,476 flops, 1,540 clock
-gates), taken through the flow to GDS on 8 threads, and given to the whole sign-off run
+The frozen RTL, as it stood before the changes of r07 and r08, was synthesized (86,319 cells,
+30,476 flops, 1,540 clock gates), taken through the flow to GDS on 8 threads, and given to the whole sign-off run
 (``signoff run signoff/virtio_rx.toml -j 4``) at the SS, TT and FF corners in the func, shift
 and capture modes.
 

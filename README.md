@@ -11,39 +11,45 @@ the 32-bit AXI4-Lite control port. The block is one flat level in ASAP7, clocked
 
 ![Placement density, macros and pins of the routed block](doc/images/virtio_rx_layout.png)
 
-The picture is drawn by `make picture` from the routed database of run r08.
+The picture is drawn by `make picture` from the final database of run r16.
 
-**Status: revision A0 is not signed off.** The RTL was frozen at commit `cbf8f58`; since then it
-has changed only for paths in the routed reports of runs r06 and r07 (commit `dae60ec`). The
-sign-off figures below come from the frozen RTL and the run recorded in
-[runs/r05_first_signoff.rst](runs/r05_first_signoff.rst); the route-report figures of r06 to r08
-([runs/r06_r08_timing_rework.rst](runs/r06_r08_timing_rework.rst)) have not yet been through a
-whole sign-off run. Every miss stands in
-`signoff/pending` with its figure. Revision B0 (the hold and transition ECO) is not started.
+**Status: revision A0 is not signed off, and revision B0 is built but not signed off.** The RTL
+is frozen at commit `77442e6` with one later change for a reason from the route reports, the
+write data registers' hold multiplexers of commit `01ba834`
+([runs/r09_r17_pin_bands_and_gate_clocks.rst](runs/r09_r17_pin_bands_and_gate_clocks.rst)).
+The figures below come from the whole sign-off run on the layout of r16 (`signoff run
+signoff/virtio_rx.toml -j 4 --record`) unless the source says otherwise. It misses setup at SS
+by 41.7 ps, static IR drop (VDD 3.5%, VSS 5.4%) and one port buffer, and its constraints check
+read the reset pins' input delays that have since moved to a layout-only file. Every miss stands
+in `signoff/pending` with its figure, and the open items are listed at the end of this file.
+virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
+r16 was synthesized while the reset pins' early arrival still stood in `constraints/func.sdc`,
+which synthesis reads; a rebuild from the current commit gives a slightly different netlist
+(95,657 cells) and layout, whose route report read -27.95 ps in the CI run ([doc/ci.rst](doc/ci.rst)).
 
 ## Targets and results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 640 ps at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup WNS -106 ps at SS, 274 endpoints, TNS -5.6 ns; TT and FF met (r05). Route report r08: WNS -61.3 ps, 280 endpoints, TNS -3.35 ns | sign-off r05, slack; route report r08 |
-| control clock | 1,280 ps, synchronous 2:1 | met | sign-off r05, slack |
-| scan shift | 10 ns in shift and capture | setup met; hold -9 to -14 ps on the ctrl_rst_n synchroniser input | sign-off r05, slack |
-| hold, A0 | 5 ps uncertainty at SS and FF | func met at every corner | sign-off r05, slack |
-| data and clock transition | 150 ps data, 90 ps clock | met; one port without a buffer (dma_awready) | sign-off r05, electrical |
-| port budgets | 260, 290, 320 and 600 ps by interface | constraints pass; dma_wdata[99] -0.5 ps | sign-off r05, sdc and slack |
-| SLVT share | at most 35% of cells | 4.6% | synthesis r03, scripts/slvt_share.py |
-| outline | 1.6:1 at 56% starting utilization | core 368.2 x 230.0 um (1.601:1), 56.0% at floorplan, 60% routed | flow r05, scripts/check_floorplan.py |
-| pin edges, layers, M7 reservation | as the plan | pass; every third M7 track blocked (1,940 of 5,820) | flow r05, scripts/check_floorplan.py |
-| static IR drop | under 3% per rail | VDD 2.57%, VSS 2.27% at 211 mW, mesh fed over all M9 straps; the bump plan is set but not yet run | sign-off r05, ir |
+| core clock | 640 ps at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup WNS -41.7 ps at SS, 543 endpoints, TNS -8.9 ns, worst from dma_wready to block_free; TT and FF met. Route report of the same layout: -22.5 ps | sign-off r16, slack |
+| control clock | 1,280 ps, synchronous 2:1 | met | sign-off r16, slack |
+| scan shift and capture | 10 ns | setup and hold met | sign-off r16, slack |
+| hold, A0 | 5 ps uncertainty at SS and FF | met in every mode and corner | sign-off r16, slack |
+| data and clock transition | 150 ps data, 90 ps clock | met; one port without a buffer (csr_wdata[30]) | sign-off r16, electrical |
+| port budgets | 260, 290, 320 and 600 ps by interface | output paths met; input paths in the setup figure above | sign-off r16, slack |
+| SLVT share | at most 35% of cells | 9.87% | synthesis r16, scripts/slvt_share.py |
+| outline | 1.6:1 at 56% starting utilization | core 371.8 x 232.5 um (1.599:1), 56.0% at floorplan | flow r16, scripts/check_floorplan.py |
+| pin edges, layers, M7 reservation | as the plan | pass; every third M7 track blocked (1,959 of 5,877) | flow r16, scripts/check_floorplan.py |
+| static IR drop | under 3% per rail | VDD 3.52%, VSS 5.39% at the request-queue macro in the south-east corner, from the bump plan | sign-off r16, ir |
 | throughput | at least 990 beats per 1,000 cycles | 1,000 with 16 contexts parked | bench, test=workload |
 | hit to AW | at most 8 cycles | 8 | bench, test=workload |
-| size | about 80,000 placed instances | 86,319 synthesized cells, 121,077 placed instances with hold buffers (NUM_CONTEXTS 32, r05); 95,184 and 144,694 in r08 | synthesis r03, flow r05, flow r08 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; 99.3% lines, 98.6% branches; mutants 70% and 60% (r05); 90% and 95% on the RTL before `dae60ec` | sign-off r05; function check on that RTL |
-| scan | 32 chains, each in one clock domain | 32 chains, 30,472 flops; the shift simulation passes on every chain | flow r05, scripts/scan_shift.py |
-| control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs on the final netlist | flow r05, scripts/xprop_reset.py |
-| clock balance | clk and ctrl_clk means within 10 ps | 1.4, 1.3 and 2.6 ps apart at SS, TT and FF (mean register arrival, extracted) | sign-off r05, clock arrival figures |
-| DRC, LVS | no class of error beyond a stock block's | DRC fails on M7.W.2 (257) and V6.S.1-2-3 (2,745) at the supply stacks; LVS passes (r05). The reworked stacks show neither rule in 109 of 183 DRC windows of r07 | sign-off r05; partial DRC r07 |
-| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | not started | |
+| size | about 80,000 placed instances | 95,461 synthesized cells, 147,663 placed instances (15,599 taps and 22 macros among them), NUM_CONTEXTS 32 | synthesis and flow r16 |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs (48 s in all, against 40 s); coverage passes; 29 of 30 and 19 of 20 mutants caught | CI function step on commit `5248ad1` |
+| scan | 32 chains, each in one clock domain | 32 chains, 30,815 flops; the shift simulation passes on every chain | flow r16, scripts/scan_shift.py |
+| control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs (40 samples) on the final netlist | flow r16, scripts/xprop_reset.py |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes on the 183 windows that the run draws of 912 (131,245 markers in 16 rules that stock blocks break too, not judged); LVS passes | sign-off r16, drc and lvs |
+| clock arrival | port registers within 5% of the period or 30 ps of the mean | pass (24 of 24 items) | sign-off r16, clocks |
+| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 705 of 132,064 instances changed (0.53%), 20.7 um² of added buffers (0.10%); 112 transition violations at 110 ps and hold at 10 ps mended; setup -22.5 ps by the route report, as A0 | make b0 and b0-budget on r16 |
 
 ## Using the repository
 
@@ -58,7 +64,8 @@ runs each step. The repository copies no kit file; the flow reads the kit where 
 | `tb/run_bench.sh` | builds the testbench and runs its 12 runs |
 | `make synth`, `make floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage restarts only when the content of its inputs changed |
 | `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make signoff` | the whole sign-off run and the project's own checks, then revision B0 and its sign-off run and budget |
+| `make b0`, `make b0-budget` | revision B0: the hold and transition ECO on the final A0 database, and its change budget against A0 |
 | `make model` | the two Murphi models of the miss and replay protocol (outside CI; needs the Debian package rumur) |
 
 Make `build/` a link to a folder with room (about 20 GB) before the first run.
@@ -71,3 +78,24 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 - [doc/design_review.rst](doc/design_review.rst): the review table and the tests that cover it
 - [runs/index.rst](runs/index.rst): the table of runs and their records
 - [model/README.rst](model/README.rst): the protocol models
+
+## Open items
+
+- Setup at SS misses by 41.7 ps in sign-off (r16). The worst paths take `dma_wready` to the
+  block-free registers and to the write data hold multiplexers through about nine stages, and the
+  tree clocks some of those registers up to 32 ps before the mean.
+- Static IR drop is over 3% on both rails at the south-east corner, by the bump plan of the
+  integration notes on the outline of r09 and later, which is wider than the one the plan was
+  drawn for.
+- The port buffer of `csr_wdata[30]` is missing in r16.
+- Revision B0 keeps A0's setup miss, and no sign-off run has judged the B0 layout yet.
+- The bench's 12 runs take about 48 s, against 40 s.
+- Two mutants survive: `~sweep_last` in queue_state's `seq_write` adds a write of zeros to a row
+  that is already zero, which no port shows; the `check_full_next` select stalls a record's room
+  check by one cycle, which the specification's record rules still allow. Neither has a test.
+- By reading, not by simulation: after PARK_CAP is lowered below the number of contexts already
+  parked on a queue, a replay that misses again may be dropped at the cap in the RTL and in the
+  reference model, and they may drop different contexts; the specification says such a replay is
+  never dropped. This case has no test yet.
+- The locked limits give a ceiling of 160,000 cells, against the requirements' estimate of about
+  80,000 placed instances; the design has 95,461 synthesized cells and 147,663 placed instances.
