@@ -152,13 +152,19 @@ report, so the routed repair's margin of 10 ps was too small::
   fail drop/VSS: 5.3884 % (at most 3), 37.7 mV at u_translation_unit.u_miss_handler.u_request_queue.u_macro (347.868, 20.4)
   fail input_delay/func: ctrl_rst_n, rst_n: set_input_delay lacks -max -fall and -max -rise
 
-It found nothing under the pending rows for output setup and for the reset crossing, which were
-removed. Hold passed in every mode and corner, the clock check passed (port registers within
+The verdict line::
+
+  SIGNOFF FAIL virtio_rx (not signed off): 22 passed; failed: crossings, ir, drc, slack,
+  electrical, sdc, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It found nothing under the pending rows for output setup, the reset crossing, the two
+supply-stack DRC rules and the record, which were removed; the run wrote ``runs/signoff.csv``.
+DRC passed on the 183 of 912 windows that it drew. Hold passed in every mode and corner, the clock check passed (port registers within
 the window of the mean), and so did lock, size, design, structure, placement, grid, LVS,
 equivalence, bench, RTL, coverage, power, parasitics, corners, macros, gatesim and routing. The
 constraint failure comes from the reset pins' early arrival in the functional mode; it moved to a
 file that only the layout reads (commit ``fdbd0c2``), and the early run on a placed DEF of that
-commit passed sdc, constrained and exceptions. The DRC of this run is given in the README.
+commit passed sdc, constrained and exceptions.
 
 r17: a bound on the tree's skew
 -------------------------------
