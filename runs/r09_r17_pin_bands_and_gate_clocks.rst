@@ -197,6 +197,20 @@ transition and 344 hold buffers, and kept the round::
 
 B0 keeps A0's setup miss (-22.5 ps), so its rule that setup WNS stays non-negative is not met.
 
+The B0 configuration's slack, electrical, frozen and clocks checks on this layout (``signoff run
+signoff/virtio_rx_b0.toml --only slack,electrical,frozen,clocks``) passed frozen and hold at
+10 ps, and failed setup (-41.6 ps, A0's miss), the port buffer of ``csr_wdata[30]`` (A0's) and
+four pins on the ``scan_en`` net at 113.7 ps against 110 ps::
+
+  fail slew/func/SS: 4 pins over; worst u_translation_unit.u_context_array.g_field[1].u_host_gate.u_icg/SE
+       0.1137 ns (at most 0.11)
+
+The ECO had repaired transition to the router's own extraction with no margin. A second try with
+a 10% transition margin for the repair was not kept: ``make b0`` first rebuilt A0 in the r16
+folder, because the layout constraints had moved to a joined file since r16 (route report of that
+rebuild about -28 ps), and on it two pins stayed over the router's limit and the budget check
+found ten write data registers moved or resized. The committed ECO script is the first one.
+
 What is open
 ------------
 
