@@ -197,8 +197,9 @@ transition and 344 hold buffers, and kept the round::
 
 B0 keeps A0's setup miss (-22.5 ps), so its rule that setup WNS stays non-negative is not met.
 
-The B0 configuration's slack, electrical, frozen and clocks checks on this layout (``signoff run
-signoff/virtio_rx_b0.toml --only slack,electrical,frozen,clocks``) passed frozen and hold at
+The B0 configuration's checks on this layout (``signoff run
+signoff/virtio_rx_b0.toml --only slack,electrical,frozen,clocks``; the clocks check had not
+finished when this record was written) passed frozen and hold at
 10 ps, and failed setup (-41.6 ps, A0's miss), the port buffer of ``csr_wdata[30]`` (A0's) and
 four pins on the ``scan_en`` net at 113.7 ps against 110 ps::
 

@@ -49,7 +49,7 @@ which synthesis reads; a rebuild from the current commit gives a slightly differ
 | control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs (40 samples) on the final netlist | flow r16, scripts/xprop_reset.py |
 | DRC, LVS | no class of error beyond a stock block's | DRC passes on the 183 windows that the run draws of 912 (131,245 markers in 16 rules that stock blocks break too, not judged); LVS passes | sign-off r16, drc and lvs |
 | clock arrival | port registers within 5% of the period or 30 ps of the mean | pass (24 of 24 items) | sign-off r16, clocks |
-| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 705 of 132,064 instances changed (0.53%), 20.7 um² of added buffers (0.10%); 112 transition violations at 110 ps and hold at 10 ps mended; B0 sign-off checks: frozen and hold pass, setup -41.6 ps as A0, four scan_en pins at 113.7 ps against 110 ps | make b0 and b0-budget on r16; B0 sign-off slack, electrical, frozen and clocks |
+| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 705 of 132,064 instances changed (0.53%), 20.7 um² of added buffers (0.10%); 112 transition violations at 110 ps and hold at 10 ps mended; B0 sign-off checks: frozen and hold pass, setup -41.6 ps as A0, four scan_en pins at 113.7 ps against 110 ps | make b0 and b0-budget on r16; B0 sign-off slack, electrical and frozen (its clocks check had not finished when this table was written) |
 
 ## Using the repository
 
@@ -89,7 +89,7 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   drawn for.
 - The port buffer of `csr_wdata[30]` is missing in r16.
 - Revision B0 keeps A0's setup miss, and four `scan_en` pins exceed its 110 ps transition limit by
-  3.7 ps; only its slack, electrical, frozen and clocks checks have run, not a whole sign-off run.
+  3.7 ps; only its slack, electrical and frozen checks have given a verdict, not a whole sign-off run.
 - The bench's 12 runs take about 48 s, against 40 s.
 - Two mutants survive: `~sweep_last` in queue_state's `seq_write` adds a write of zeros to a row
   that is already zero, which no port shows; the `check_full_next` select stalls a record's room
