@@ -808,88 +808,144 @@ module dma_engine #(
     end
   end
 
-  // Load the beat into the output or skid register
-  // The line FIFO pops only on the registered skid state, so wready reaches
-  // no more than the valid bits and the output registers' clock gates.
-  logic         w_skid_valid;
-  logic         w_out_free;
-  logic         w_out_load;
-  logic         w_skid_clk;
-  logic [255:0] line_beat;
-  logic [255:0] w_beat;
-  logic [255:0] skid_data;
-  logic [31:0]  skid_strb;
-  logic         skid_last;
-  logic         skid_free_block;
-  logic         skid_free_ctx;
-  logic [6:0]   skid_block;
-  logic [5:0]   skid_ctx;
+  // Hold beats in two output slots
+  // Beats enter the slots in turn and leave them in turn. A slot loads only
+  // when it is empty, which registers alone decide, so dma_wready reaches no
+  // data register: it reaches the slots' valid bits, the read pointer's
+  // copies and the block and context free registers. The data pins take the
+  // slot that the read pointer names through one multiplexer.
+  localparam int W_GROUPS = 18;
 
-  assign w_load     = ~line_empty & ~w_skid_valid;
-  assign w_out_free = ~dma_wvalid | dma_wready;
-  assign w_out_load = w_out_free & (w_skid_valid | w_load);
+  logic [1:0]   slot_valid;
+  logic         slot_wr;
+  logic         slot_rd;
+  logic [W_GROUPS-1:0] rd_copy;
+  logic [1:0]   slot_load;
+  logic [255:0] line_beat;
+  logic [31:0]  beat_strb;
+  logic [255:0] slot_data [2];
+  logic [31:0]  slot_strb [2];
+  logic [1:0]   slot_last;
+  logic [1:0]   slot_free_block;
+  logic [1:0]   slot_free_ctx;
+  logic [6:0]   slot_block [2];
+  logic [5:0]   slot_ctx [2];
+  logic         head_valid;
+  logic         w_accept;
+
+  assign w_load     = ~line_empty & ~slot_valid[slot_wr];
+  assign slot_load  = {w_load & slot_wr, w_load & ~slot_wr};
+  assign head_valid = slot_valid[slot_rd];
+  assign w_accept   = head_valid & dma_wready;
+  assign beat_strb  = packet_done ? last_strb : '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dma_wvalid   <= 1'b0;
-      w_skid_valid <= 1'b0;
-      dma_wlast    <= 1'b0;
-      w_free_block <= 1'b0;
-      w_free_ctx   <= 1'b0;
+      slot_valid <= 2'b00;
+      slot_wr    <= 1'b0;
+      slot_rd    <= 1'b0;
+      rd_copy    <= '0;
     end else begin
-      dma_wvalid   <= ~w_out_free | w_skid_valid | w_load;
-      w_skid_valid <= ~w_out_free & (w_skid_valid | w_load);
-      if (w_out_load) begin
-        dma_wlast    <= w_skid_valid ? skid_last : packet_done;
-        w_free_block <= w_skid_valid ? skid_free_block : line_done & meta_free;
-        w_free_ctx   <= w_skid_valid ? skid_free_ctx : packet_done;
-      end else if (w_out_free) begin
-        dma_wlast    <= 1'b0;
-        w_free_block <= 1'b0;
-        w_free_ctx   <= 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (slot_load[k]) begin
+          slot_valid[k] <= 1'b1;
+        end else if (w_accept && slot_rd == 1'(k)) begin
+          slot_valid[k] <= 1'b0;
+        end
+      end
+      if (w_load) begin
+        slot_wr <= ~slot_wr;
+      end
+      if (w_accept) begin
+        slot_rd <= ~slot_rd;
+        rd_copy <= ~rd_copy;
       end
     end
   end
 
-  // Load the output registers through hold multiplexers
-  // wready reaches only the multiplexer selects and the valid bits. A clock
-  // gate's enable would have to arrive before the gate's own clock, which the
-  // tree sets well ahead of the registers, and its setup is longer.
-  logic [31:0] w_strb_next;
+  // Each slot's registers load behind clock gates with register enables
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic       meta_clk;
+    logic       last;
+    logic       frees_block;
+    logic       frees_ctx;
+    logic [6:0] block;
+    logic [5:0] ctx;
 
-  assign w_beat      = ({256{w_skid_valid}} & skid_data) | ({256{~w_skid_valid}} & line_beat);
-  assign w_strb_next = w_skid_valid ? skid_strb : (packet_done ? last_strb : '1);
+    clock_gate u_meta_gate (
+      .clk         (clk),
+      .enable      (slot_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk)
+    );
 
-  for (genvar g = 0; g < 16; g++) begin : g_w_data
-    logic [15:0] data;
-
-    always_ff @(posedge clk) begin
-      if (w_out_load) begin
-        data <= w_beat[16*g +: 16];
-      end
+    always_ff @(posedge meta_clk) begin
+      last        <= packet_done;
+      frees_block <= line_done & meta_free;
+      frees_ctx   <= packet_done;
+      block       <= meta_block;
+      ctx         <= meta_ctx;
     end
 
-    assign dma_wdata[16*g +: 16] = data;
+    assign slot_last[k]       = last;
+    assign slot_free_block[k] = frees_block;
+    assign slot_free_ctx[k]   = frees_ctx;
+    assign slot_block[k]      = block;
+    assign slot_ctx[k]        = ctx;
+
+    for (genvar g = 0; g < 16; g++) begin : g_data
+      logic        data_clk;
+      logic [15:0] data;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load[k]),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        data <= line_beat[16*g +: 16];
+      end
+
+      assign slot_data[k][16*g +: 16] = data;
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_strb
+      logic        strb_clk;
+      logic [15:0] strb;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_load[k]),
+        .test_enable (scan_en),
+        .gated_clk   (strb_clk)
+      );
+
+      always_ff @(posedge strb_clk) begin
+        strb <= beat_strb[16*g +: 16];
+      end
+
+      assign slot_strb[k][16*g +: 16] = strb;
+    end
+  end
+
+  // Drive the data channel from the slot at the read pointer
+  // Each 16-bit group has its own copy of the read pointer.
+  for (genvar g = 0; g < 16; g++) begin : g_w_data
+    assign dma_wdata[16*g +: 16] = rd_copy[g] ? slot_data[1][16*g +: 16] : slot_data[0][16*g +: 16];
   end
 
   for (genvar g = 0; g < 2; g++) begin : g_w_strb
-    logic [15:0] strb;
-
-    always_ff @(posedge clk) begin
-      if (w_out_load) begin
-        strb <= w_strb_next[16*g +: 16];
-      end
-    end
-
-    assign dma_wstrb[16*g +: 16] = strb;
+    assign dma_wstrb[16*g +: 16] = rd_copy[16+g] ? slot_strb[1][16*g +: 16] : slot_strb[0][16*g +: 16];
   end
 
-  always_ff @(posedge clk) begin
-    if (w_out_load) begin
-      w_block <= w_skid_valid ? skid_block : meta_block;
-      w_ctx   <= w_skid_valid ? skid_ctx : meta_ctx;
-    end
-  end
+  assign dma_wvalid   = head_valid;
+  assign dma_wlast    = head_valid & slot_last[slot_rd];
+  assign w_free_block = head_valid & slot_free_block[slot_rd];
+  assign w_free_ctx   = head_valid & slot_free_ctx[slot_rd];
+  assign w_block      = slot_block[slot_rd];
+  assign w_ctx        = slot_ctx[slot_rd];
 
   // Pick the next beat with one-hot selects
   // The selects come from registers, so the beat is ready early in the cycle.
@@ -901,31 +957,7 @@ module dma_engine #(
     end
   end
 
-  // Copy every beat that leaves the line FIFO into the skid register
-  // The copy counts only while w_skid_valid is set, so the enable needs no
-  // wready.
-  clock_gate u_w_skid_gate (
-    .clk         (clk),
-    .enable      (w_load),
-    .test_enable (scan_en),
-    .gated_clk   (w_skid_clk)
-  );
-
-  always_ff @(posedge w_skid_clk) begin
-    skid_data       <= line_beat;
-    skid_strb       <= packet_done ? last_strb : '1;
-    skid_last       <= packet_done;
-    skid_free_block <= line_done & meta_free;
-    skid_free_ctx   <= packet_done;
-    skid_block      <= meta_block;
-    skid_ctx        <= meta_ctx;
-  end
-
   // Free blocks and contexts as beats leave
-  logic w_accept;
-
-  assign w_accept = dma_wvalid & dma_wready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_free_valid <= 1'b0;
