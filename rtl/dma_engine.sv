@@ -565,6 +565,8 @@ module dma_engine #(
   logic         walk_free;
   logic         w_free_block;
   logic         w_free_ctx;
+  logic         left_frees_block;
+  logic         left_frees_ctx;
   logic [7:0]   discard_age;
   logic         discard_staged;
   logic         discard_drop;
@@ -592,8 +594,8 @@ module dma_engine #(
     end
   end
 
-  assign discard_pop = discard_ready & ~walk_active & ~(discard_drop & w_free_ctx);
-  assign walk_free   = walk_active & ~w_free_block;
+  assign discard_pop = discard_ready & ~walk_active & ~(discard_drop & left_frees_ctx);
+  assign walk_free   = walk_active & ~left_frees_block;
   assign link_rd_block_b = walk_block;
 
   always_ff @(posedge clk) begin
@@ -957,20 +959,47 @@ module dma_engine #(
     end
   end
 
-  // Free blocks and contexts as beats leave
+  // Free blocks and contexts a cycle after their beat leaves
+  // The leaving beat's facts are registered first, so dma_wready reaches one
+  // register beside the pins rather than the free registers, and the walk of
+  // a discarded packet's blocks yields only to a block that was freed.
+  logic       left_valid;
+  logic       left_free_block;
+  logic       left_free_ctx;
+  logic [6:0] left_block;
+  logic [5:0] left_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      left_valid <= 1'b0;
+    end else begin
+      left_valid <= w_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    left_free_block <= w_free_block;
+    left_free_ctx   <= w_free_ctx;
+    left_block      <= w_block;
+    left_ctx        <= w_ctx;
+  end
+
+  assign left_frees_block = left_valid & left_free_block;
+  assign left_frees_ctx   = left_valid & left_free_ctx;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_free_valid <= 1'b0;
       free_valid       <= 1'b0;
     end else begin
-      block_free_valid <= (w_accept & w_free_block) | walk_free;
-      free_valid       <= (w_accept & w_free_ctx) | (discard_pop & discard_drop);
+      block_free_valid <= left_frees_block | walk_free;
+      free_valid       <= left_frees_ctx | (discard_pop & discard_drop);
     end
   end
 
   always_ff @(posedge clk) begin
-    block_free <= (w_accept & w_free_block) ? w_block : walk_block;
-    free_ctx   <= (w_accept & w_free_ctx) ? w_ctx : discard_ctx;
+    block_free <= left_frees_block ? left_block : walk_block;
+    free_ctx   <= left_frees_ctx ? left_ctx : discard_ctx;
   end
 
   // Take the write response
