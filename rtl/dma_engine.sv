@@ -865,28 +865,25 @@ module dma_engine #(
     end
   end
 
-  // Each slot's registers load behind clock gates with register enables
+  // Each slot's registers load through hold multiplexers
+  // The load enables come from registers in the engine's core, far from the
+  // slots beside the pins, and a clock gate would want its enable ahead of its
+  // own early clock; the multiplexers leave the slots on the register tree.
   for (genvar k = 0; k < 2; k++) begin : g_slot
-    logic       meta_clk;
     logic       last;
     logic       frees_block;
     logic       frees_ctx;
     logic [6:0] block;
     logic [5:0] ctx;
 
-    clock_gate u_meta_gate (
-      .clk         (clk),
-      .enable      (slot_load[k]),
-      .test_enable (scan_en),
-      .gated_clk   (meta_clk)
-    );
-
-    always_ff @(posedge meta_clk) begin
-      last        <= packet_done;
-      frees_block <= line_done & meta_free;
-      frees_ctx   <= packet_done;
-      block       <= meta_block;
-      ctx         <= meta_ctx;
+    always_ff @(posedge clk) begin
+      if (slot_load[k]) begin
+        last        <= packet_done;
+        frees_block <= line_done & meta_free;
+        frees_ctx   <= packet_done;
+        block       <= meta_block;
+        ctx         <= meta_ctx;
+      end
     end
 
     assign slot_last[k]       = last;
@@ -896,36 +893,24 @@ module dma_engine #(
     assign slot_ctx[k]        = ctx;
 
     for (genvar g = 0; g < 16; g++) begin : g_data
-      logic        data_clk;
       logic [15:0] data;
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (slot_load[k]),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-      );
-
-      always_ff @(posedge data_clk) begin
-        data <= line_beat[16*g +: 16];
+      always_ff @(posedge clk) begin
+        if (slot_load[k]) begin
+          data <= line_beat[16*g +: 16];
+        end
       end
 
       assign slot_data[k][16*g +: 16] = data;
     end
 
     for (genvar g = 0; g < 2; g++) begin : g_strb
-      logic        strb_clk;
       logic [15:0] strb;
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (slot_load[k]),
-        .test_enable (scan_en),
-        .gated_clk   (strb_clk)
-      );
-
-      always_ff @(posedge strb_clk) begin
-        strb <= beat_strb[16*g +: 16];
+      always_ff @(posedge clk) begin
+        if (slot_load[k]) begin
+          strb <= beat_strb[16*g +: 16];
+        end
       end
 
       assign slot_strb[k][16*g +: 16] = strb;
