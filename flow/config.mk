@@ -78,6 +78,12 @@ export LATE_GATE_DELAY_CELL = BUFx2_ASAP7_75t_L
 # that the sign-off configuration lists as clocked apart for pin timing are named here; there are none.
 export PORT_REGISTER_WINDOW_PS = 25
 export PORT_REGISTER_OFFSET =
+# Registers with less setup slack than this after the tree's repair take delay buffers of this cell on their clock
+# pins until they stand this far after the clock's mean, while that raises the worse of their capture and launch
+# slack and keeps them inside the window above.
+export USEFUL_SKEW_SLACK_PS = 10
+export USEFUL_SKEW_TARGET_PS = 10
+export USEFUL_SKEW_DELAY_CELL = BUFx2_ASAP7_75t_L
 # SRAM clock buffers move to an earlier net of the register tree until their macro's input hold slack reaches
 # the margin plus this much, while their input slew stays under the branch limit and the input setup slack above
 # the floor.

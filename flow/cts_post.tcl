@@ -24,7 +24,8 @@ proc clock_tree_nets {root} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-          || [string match sram_clock_* [$inst getName]] || [string match late_gate* [$inst getName]]} {
+          || [string match sram_clock_* [$inst getName]] || [string match late_gate* [$inst getName]]
+          || [string match late_port* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -362,6 +363,7 @@ foreach name $gates {
 puts "cts: $late_gates clock gates with their branch delay above the gate"
 detailed_placement
 
+
 # Balance the mean insertion delay of the two clocks with buffers at the earlier root
 set limit $::env(CLOCK_BALANCE_PS)
 for {set round 0} {$round < 16} {incr round} {
@@ -500,6 +502,158 @@ foreach entry $sram_buffers {
 }
 
 # Repair setup and hold against the built tree
+global_connect
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Clock late registers that capture too early
+# Input budgets count from the clock's mean arrival, and the tree clocks many registers 20 to 60 ps ahead of
+# it, which their input paths lose (sign-off of r16: the block-free registers 31 ps and the write data registers
+# 12 ps ahead of the mean, -41.7 ps on dma_wready), as do register paths whose launch stands late (r18: 66 ps
+# between the ends of retire_stored to buf_ready). After the repair, registers whose setup slack stays under the
+# limit and that stand ahead of the mean plus the target get delay buffers on their clock pins, the registers of
+# one leaf net together, round by round. A round's buffer comes out again where it takes a register past the
+# window around the mean that sign-off allows registers on port paths, or where it does not raise the worse of
+# the registers' capture slack and their launch slack. Timing is then repaired again.
+proc inst_launch_slack {inst} {
+  set worst 1e9
+  foreach mterm {Q QN} {
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$mterm] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Worst setup slack at the data pins of registers, in ps
+proc inst_capture_slack {inst} {
+  set worst 1e9
+  foreach mterm {D SI} {
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/$mterm] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Worse of the capture and launch slack of a group of registers, in ps
+proc group_slack {insts} {
+  set worst 1e9
+  foreach inst $insts {
+    set worst [expr {min($worst, [inst_launch_slack $inst], [inst_capture_slack $inst])}]
+  }
+  return $worst
+}
+
+proc group_arrivals {insts} {
+  set pins {}
+  foreach inst $insts {
+    lappend pins [get_pins [$inst getName]/CLK]
+  }
+  return [arrival_range $pins]
+}
+
+set port_slack_limit $::env(USEFUL_SKEW_SLACK_PS)
+set port_target $::env(USEFUL_SKEW_TARGET_PS)
+set port_delay_cell $::env(USEFUL_SKEW_DELAY_CELL)
+set means [clock_mean_arrivals {clk ctrl_clk}]
+set port_groups [dict create]
+set port_group_clock [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $port_slack_limit] {
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$end instance]]
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set clock [get_name [get_property $path endpoint_clock]]
+  if {![dict exists $means $clock]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] >= [dict get $means $clock] + $port_target} {
+    continue
+  }
+  dict lappend port_groups [$net getName] $inst
+  dict set port_group_clock [$net getName] $clock
+}
+set late_ports 0
+set open_groups [dict keys $port_groups]
+for {set round 0} {$round < 4 && [llength $open_groups] > 0} {incr round} {
+  set trials {}
+  foreach key $open_groups {
+    set insts [dict get $port_groups $key]
+    set clock [dict get $port_group_clock $key]
+    set mean [dict get $means $clock]
+    lassign [group_arrivals $insts] low high
+    set before [group_slack $insts]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $insts {
+      lappend pins [get_pins [$inst getName]/CLK]
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set input [[[lindex $insts 0] findITerm CLK] getNet]
+    insert_buffer -net [$input getName] -load_pins $pins -buffer_cell $port_delay_cell \
+      -location [list [expr {$sum_x / [llength $insts] / $dbu}] [expr {$sum_y / [llength $insts] / $dbu}]] \
+      -buffer_name late_port_$late_ports -net_name late_port_$late_ports
+    incr late_ports
+    lappend trials [list $key $input $low $high $before]
+  }
+  estimate_parasitics -placement
+  set open_groups {}
+  foreach trial $trials {
+    lassign $trial key input low high before
+    set insts [dict get $port_groups $key]
+    set mean [dict get $means [dict get $port_group_clock $key]]
+    lassign [group_arrivals $insts] new_low new_high
+    set after [group_slack $insts]
+    if {$new_high > $mean + $::env(PORT_REGISTER_WINDOW_PS) || $after <= $before} {
+      # Take the round's buffer out again
+      set clock_iterm [[lindex $insts 0] findITerm CLK]
+      set branch [$clock_iterm getNet]
+      set delay [lindex [net_driver $branch] 0]
+      foreach inst $insts {
+        set iterm [$inst findITerm CLK]
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $branch
+      puts [format "cts: %d registers on %s stay at %.1f to %.1f ps from the mean, slack %.1f ps (%.1f ps later)" \
+        [llength $insts] $key [expr {$low - $mean}] [expr {$high - $mean}] $before $after]
+      continue
+    }
+    puts [format "cts: %d registers on %s moved to %.1f to %.1f ps from the mean, slack %.1f to %.1f ps" \
+      [llength $insts] $key [expr {$new_low - $mean}] [expr {$new_high - $mean}] $before $after]
+    if {$new_low < $mean + $port_target} {
+      set branch [[[lindex $insts 0] findITerm CLK] getNet]
+      dict set port_groups [$branch getName] $insts
+      dict set port_group_clock [$branch getName] [dict get $port_group_clock $key]
+      lappend open_groups [$branch getName]
+    }
+  }
+  estimate_parasitics -placement
+}
+puts "cts: $late_ports delay buffers tried on the clock pins of registers that capture early"
+detailed_placement
 global_connect
 repair_timing_helper
 detailed_placement

@@ -108,9 +108,10 @@ place_group $data east $data_from $data_to {M4 M6}
 place_group $response east [expr {$data_to + 2.0}] [expr {$data_to + 2.0 + 0.56 * [llength $response]}] {M4 M6}
 
 # Keep the write data registers against the band
-# The registers drive their pins straight, and placement drew them toward the line store, so a buffer chain
-# of about 100 ps followed their clock-to-output (run r12: dma_wdata -7 ps). A region along the band
-# holds them, and other cells may share it.
+# The registers drive their pins through one multiplexer, and placement drew them toward the line store, so a
+# buffer chain of about 100 ps followed their clock-to-output (run r12: dma_wdata -7 ps). A region along the band
+# holds both output slots, their valid bits, the read pointer and its copies and the register of the leaving
+# beat, which dma_wready reaches, and other cells may share it.
 set core [$block getCoreArea]
 set depth [expr {int($::env(PORT_REGISTER_DEPTH_UM) * $dbu)}]
 set region [odb::dbRegion_create $block write_data_registers]
@@ -120,7 +121,8 @@ odb::dbBox_create $region [expr {[$core xMax] - $depth}] [expr {int($data_from *
 set group [odb::dbGroup_create $region write_data_registers]
 set members 0
 foreach inst [$block getInsts] {
-  foreach pattern {u_dma_engine.g_w_data* u_dma_engine.g_w_strb*} {
+  foreach pattern {u_dma_engine.g_slot* u_dma_engine.rd_copy* u_dma_engine.slot_rd* u_dma_engine.slot_valid*
+      u_dma_engine.left_valid*} {
     if {[string match $pattern [$inst getName]]} {
       $group addInst $inst
       incr members

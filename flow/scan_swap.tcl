@@ -27,14 +27,19 @@ foreach inst [$block getInsts] {
   if {$scan_master eq "NULL"} {
     error "scan_swap: no scan flop for $master"
   }
-  # Rebuild the instance under its own name, since the scan flop has more pins than the plain one
+  # Rebuild the instance under its own name, since the scan flop has more pins than the plain one,
+  # and keep it in the placement group that the floorplan gave the plain one
   set name [$inst getName]
+  set group [$inst getGroup]
   set pins [dict create]
   foreach pin {D CLK QN} {
     dict set pins $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block $scan_master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   dict for {pin net} $pins {
     if {$net ne "NULL"} {
       [$scan_flop findITerm $pin] connect $net
