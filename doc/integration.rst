@@ -145,7 +145,7 @@ bump plan                                  value
 =========================================  ==========================
 bump pitch, each rail                      43.2 um in x and in y
 supplies on the bumps                      VDD, VSS
-bump points over the block, on M9          45 VDD on every other VDD strap from x 8.76 um, y 21.6 to 194.4 um; 40 VSS on every other VSS strap from x 27.76 um, y 43.2 to 216.0 um
+bump points over the block, on M9          45 VDD on every fourth VDD strap from x 8.76 um and 40 VSS on every fourth VSS strap from x 27.76 um, both in the rows y 21.6 to 194.4 um, so that each row holds both rails in turn
 =========================================  ==========================
 
 Scan and modes

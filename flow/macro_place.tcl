@@ -163,5 +163,7 @@ soft_blockage [expr {$region_x + $region_width}] [expr {$region_low - $::mouth_r
   [expr {$region_x + $region_width + $region_channel}] [expr {$region_low + $mouth_depth}]
 
 # Place the request queue south-east, pins toward the control logic
-place_one [lindex $request_queue 0] [expr {$core_x + 316.0 * $scale_x}] $south_y R0
+# Its centre stands midway between a VDD and a VSS bump column of the bump plan (x 354.36 and 330.16 um):
+# flush with the corner, it read the worst static drop on both rails (r16: 5.39% on VSS).
+place_one [lindex $request_queue 0] [expr {$core_x + 310.8 * $scale_x}] $south_y R0
 

@@ -79,8 +79,8 @@ names = ["dma_bid[5]"]
 reason = "32 retire entries issue AXI IDs 0 to 31, so the response ID's top bit is always 0"
 
 # Bump plan
-# Each rail's bumps stand 43.2 um apart on its M9 straps (every other strap, every 43.2 um along
-# it), the two rails interleaved; the integration notes give the same plan.
+# Each rail's bumps stand 43.2 um apart in x and y on its M9 straps (every fourth strap), in rows that
+# hold both rails in turn along the row; the integration notes give the same plan.
 [power]
 sources.VDD = [["M9", 8.760, 21.6], ["M9", 8.760, 64.8], ["M9", 8.760, 108.0], ["M9", 8.760, 151.2], ["M9", 8.760, 194.4], ["M9", 51.960, 21.6], ["M9", 51.960, 64.8], ["M9", 51.960, 108.0], ["M9", 51.960, 151.2], ["M9", 51.960, 194.4], ["M9", 95.160, 21.6], ["M9", 95.160, 64.8], ["M9", 95.160, 108.0], ["M9", 95.160, 151.2], ["M9", 95.160, 194.4], ["M9", 138.360, 21.6], ["M9", 138.360, 64.8], ["M9", 138.360, 108.0], ["M9", 138.360, 151.2], ["M9", 138.360, 194.4], ["M9", 181.560, 21.6], ["M9", 181.560, 64.8], ["M9", 181.560, 108.0], ["M9", 181.560, 151.2], ["M9", 181.560, 194.4], ["M9", 224.760, 21.6], ["M9", 224.760, 64.8], ["M9", 224.760, 108.0], ["M9", 224.760, 151.2], ["M9", 224.760, 194.4], ["M9", 267.960, 21.6], ["M9", 267.960, 64.8], ["M9", 267.960, 108.0], ["M9", 267.960, 151.2], ["M9", 267.960, 194.4], ["M9", 311.160, 21.6], ["M9", 311.160, 64.8], ["M9", 311.160, 108.0], ["M9", 311.160, 151.2], ["M9", 311.160, 194.4], ["M9", 354.360, 21.6], ["M9", 354.360, 64.8], ["M9", 354.360, 108.0], ["M9", 354.360, 151.2], ["M9", 354.360, 194.4]]
-sources.VSS = [["M9", 27.760, 43.2], ["M9", 27.760, 86.4], ["M9", 27.760, 129.6], ["M9", 27.760, 172.8], ["M9", 27.760, 216.0], ["M9", 70.960, 43.2], ["M9", 70.960, 86.4], ["M9", 70.960, 129.6], ["M9", 70.960, 172.8], ["M9", 70.960, 216.0], ["M9", 114.160, 43.2], ["M9", 114.160, 86.4], ["M9", 114.160, 129.6], ["M9", 114.160, 172.8], ["M9", 114.160, 216.0], ["M9", 157.360, 43.2], ["M9", 157.360, 86.4], ["M9", 157.360, 129.6], ["M9", 157.360, 172.8], ["M9", 157.360, 216.0], ["M9", 200.560, 43.2], ["M9", 200.560, 86.4], ["M9", 200.560, 129.6], ["M9", 200.560, 172.8], ["M9", 200.560, 216.0], ["M9", 243.760, 43.2], ["M9", 243.760, 86.4], ["M9", 243.760, 129.6], ["M9", 243.760, 172.8], ["M9", 243.760, 216.0], ["M9", 286.960, 43.2], ["M9", 286.960, 86.4], ["M9", 286.960, 129.6], ["M9", 286.960, 172.8], ["M9", 286.960, 216.0], ["M9", 330.160, 43.2], ["M9", 330.160, 86.4], ["M9", 330.160, 129.6], ["M9", 330.160, 172.8], ["M9", 330.160, 216.0]]
+sources.VSS = [["M9", 27.760, 21.6], ["M9", 27.760, 64.8], ["M9", 27.760, 108.0], ["M9", 27.760, 151.2], ["M9", 27.760, 194.4], ["M9", 70.960, 21.6], ["M9", 70.960, 64.8], ["M9", 70.960, 108.0], ["M9", 70.960, 151.2], ["M9", 70.960, 194.4], ["M9", 114.160, 21.6], ["M9", 114.160, 64.8], ["M9", 114.160, 108.0], ["M9", 114.160, 151.2], ["M9", 114.160, 194.4], ["M9", 157.360, 21.6], ["M9", 157.360, 64.8], ["M9", 157.360, 108.0], ["M9", 157.360, 151.2], ["M9", 157.360, 194.4], ["M9", 200.560, 21.6], ["M9", 200.560, 64.8], ["M9", 200.560, 108.0], ["M9", 200.560, 151.2], ["M9", 200.560, 194.4], ["M9", 243.760, 21.6], ["M9", 243.760, 64.8], ["M9", 243.760, 108.0], ["M9", 243.760, 151.2], ["M9", 243.760, 194.4], ["M9", 286.960, 21.6], ["M9", 286.960, 64.8], ["M9", 286.960, 108.0], ["M9", 286.960, 151.2], ["M9", 286.960, 194.4], ["M9", 330.160, 21.6], ["M9", 330.160, 64.8], ["M9", 330.160, 108.0], ["M9", 330.160, 151.2], ["M9", 330.160, 194.4]]
