@@ -37,6 +37,13 @@ foreach sdc $::env(SDC_FILES) {
   source $sdc
 }
 set_propagated_clock [all_clocks]
+# Aim the data transition repair below the B0 limit by the margin, since sign-off's extraction reads
+# transitions a few percent above the router's (B0 layout of r16: 113.7 ps at the sign-off against 110)
+if {[info exists ::env(SLEW_MARGIN_PCT)] && $::env(SLEW_MARGIN_PCT) ne ""} {
+  set data_limit [expr {110.0 * (100.0 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
+  puts [format "b0_eco: data transition repaired to %.1f ps" $data_limit]
+  set_max_transition $data_limit [current_design]
+}
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
