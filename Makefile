@@ -155,6 +155,8 @@ B0_RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/b0
 B0_SDC := constraints/b0_aging.sdc
 B0_ROUNDS ?= 3
 B0_HOLD_MARGIN ?= 5
+# Percent below the B0 data transition limit that the ECO repairs to
+B0_SLEW_MARGIN ?= 5
 B0_INPUTS := $(STAMPS)/final.sha $(B0_SDC) $(B0_ECO_TCL)
 ORFS_B0 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=b0,$(ORFS))
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
@@ -168,7 +170,7 @@ $(BUILD)/b0/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/b0.sha
 	@echo "b0: ECO on $(RESULTS)/6_final.odb, log in $(BUILD)/b0/eco.log"
 	cat $(RESULTS)/6_final.sdc $(B0_SDC) > $(B0_RESULTS)/5_route.sdc
 	@IN_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(B0_RESULTS)/5_route.odb SDC_FILES=$(B0_RESULTS)/5_route.sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) ROUNDS=$(B0_ROUNDS) HOLD_MARGIN=$(B0_HOLD_MARGIN) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) ROUNDS=$(B0_ROUNDS) HOLD_MARGIN=$(B0_HOLD_MARGIN) SLEW_MARGIN_PCT=$(B0_SLEW_MARGIN) \
 	  SIGNAL_LAYERS=$(call config_value,MIN_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
 	  CLOCK_LAYERS=$(call config_value,MIN_CLK_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
 	  LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT) \
