@@ -55,8 +55,9 @@ export TNS_END_PERCENT = 100
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 # The routed repair aims at margins of its own, since the flow passes the two above only to the stages before
-# routing. Sign-off read setup about 6 ps worse than the router's extraction on r09, so it aims 10 ps on.
-export ROUTED_SETUP_MARGIN = 10
+# routing. Sign-off read setup 6 ps worse than the router's extraction on r09, 19 ps on r16 and 18.6 ps on r19,
+# so it aims 25 ps on.
+export ROUTED_SETUP_MARGIN = 25
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Clock tree
