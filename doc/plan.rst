@@ -517,10 +517,13 @@ The write data, strobe, valid, ready and last pins stand in one band of the east
 centre, the address channel below it and the response channel above it.
 The stream's data, keep and control pins stand in the same kind of band on the west edge
 (about 88 um), with ``rx_axis_tvalid`` and ``rx_axis_tready`` at its centre.
-A ready or valid pin decides the loading of every register of its band, and those
-registers take or drive their pins straight, so the band's length sets both the reach of
-the ready or valid and the port wires (*r09 to r17: pin bands and gate clocks*).
-The write data and strobe registers are placed in a region 15 um deep along their band.
+On the west edge the valid pin decides the loading of every register of its band, and
+those registers take their pins straight, so the band's length sets both the reach of the
+valid and the port wires (*r09 to r17: pin bands and gate clocks*).
+On the east edge the ready pin reaches only the write channel's control registers, and the
+data pins take their two slots through one multiplexer each.
+The write data and strobe slots and the copies of their read pointer are placed in a region
+15 um deep along their band.
 Pins alternate between M4 and M6, so each layer has a pin every 0.56 um, about every
 twelfth M4 track (48 nm pitch) and every ninth M6 track (64 nm pitch).
 Signals use M1 to M7.
@@ -533,6 +536,11 @@ Power grid
 ----------
 
 The grid is M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh.
+The M8 and M9 straps are 2 um wide, the deck's largest width, with a VDD and a VSS strap every
+10.8 um; at 1.6 um every 21.6 um the static drop missed 3% on both rails (r16).
+The bump rows hold both rails in turn, and the request-queue macro stands midway between a VDD
+and a VSS bump column (*r18 to r20: write data slots, a region that holds, clocks for early
+registers, and the grid*).
 Macro grids join each macro's M4 supply pins to M5.
 Sign-off feeds the mesh from bump points on M9 at the pitch recorded in the *virtio_rx
 integration notes*.
@@ -572,9 +580,19 @@ within a box of 20 um half perimeter) drives its registers straight, and delay b
 in front of the clock pin of any such gate while they help the worse of its enable and its
 registers.
 Registers on a port stay within 25 ps of their clock's mean arrival.
-The write data and strobe registers, which ``dma_wready`` holds, load through hold
-multiplexers rather than clock gates, because a gate's enable must settle before the gate's
-own early clock and its setup is about 50 ps (*r09 to r17: pin bands and gate clocks*).
+The write data channel has two output slots that beats enter and leave in turn.
+A slot loads only when it is empty, which registers alone decide, so its registers sit behind
+clock gates whose enables come from registers, and ``dma_wready`` reaches only the slots'
+valid bits, the read pointer and its 18 copies, and the block and context free registers.
+Each 16-bit group of data or strobe pins takes its slot through one multiplexer whose select
+is that group's copy of the read pointer.
+The earlier single output register with a skid register made ``dma_wready`` hold all
+288 data and strobe registers, through hold multiplexers, which took about nine stages to
+the block-free registers (sign-off of r16, -41.7 ps).
+After the tree's repair, registers whose setup slack stays under 10 ps and that the tree clocks
+ahead of their clock's mean take delay buffers on their clock pins where that raises the worse
+of their capture and launch slack, up to 25 ps after the mean, and timing is repaired again
+(*r18 to r20: write data slots, a region that holds, clocks for early registers, and the grid*).
 Clock nets are held to 90 ps transition, and data nets to 150 ps in A0 and 110 ps
 in B0.
 Hold uncertainty is 5 ps in A0 and 10 ps in B0, at SS and FF.
@@ -770,6 +788,13 @@ was made on its layout.
 From then on an RTL change needs a reason from a report, a review or a failing test.
 It changed for the paths of the routed reports of r06 and r07 (*r06 to r08: timing rework
 after the first sign-off run*), which gives the RTL of commit ``77442e6``, and once more for
-the write data registers, which now hold through multiplexers (commit ``01ba834``, from the
+the write data registers, which then held through multiplexers (commit ``01ba834``, from the
 route reports of r12 to r15 in *r09 to r17: pin bands and gate clocks*).
+The write data channel then took two output slots, so that ``dma_wready`` holds no data
+register (commit ``dc1a22d``, from the whole sign-off run on r16, whose worst setup paths ran
+from ``dma_wready`` to the block-free registers and the hold multiplexers). Blocks and contexts
+are freed a cycle after their beat leaves (commit ``301a7de``, from the route report of r18),
+and the slots load through hold multiplexers instead of clock gates (commit ``7ddf93f``, from the
+clock tree stage of r19), in *r18 to r20: write data slots, a region that holds, clocks for
+early registers, and the grid*.
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply to it.

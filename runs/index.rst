@@ -192,3 +192,43 @@ A run that decided something has a record in this folder.
      - 0
      - 21,688
      - :doc:`r09_r17_pin_bands_and_gate_clocks`
+   * - grid trial
+     - as r16 (its netlist), M8 and M9 straps 2 um at 10.8 um, four threads
+     - final GDS, route report, sign-off ir
+     - +10.2
+     - 0
+     - +12.1
+     - 216
+     - 0
+     - 21,912
+     - :doc:`r18_r20_write_slots_and_useful_skew`
+   * - r18
+     - dc1a22d, two write data slots
+     - final GDS, route report
+     - -48.2
+     - -2.60
+     - +13.4
+     - 116
+     - 0
+     - 21,807
+     - :doc:`r18_r20_write_slots_and_useful_skew`
+   * - r19
+     - 301a7de, frees a cycle later, clocks for early registers
+     - final GDS, route report, sign-off slack and electrical
+     - +11.1 (sign-off -7.5)
+     - 0
+     - +12.4
+     - 227
+     - 0
+     - 21,846
+     - :doc:`r18_r20_write_slots_and_useful_skew`
+   * - r20
+     - 7ddf93f, slots on hold multiplexers, region holds its registers, grid, routed margin 25 ps
+     - final GDS, route report, whole sign-off run, B0
+     - +26.0 (sign-off +26.5)
+     - 0
+     - +12.3
+     - 116
+     - 0
+     - 21,509
+     - :doc:`r18_r20_write_slots_and_useful_skew`
