@@ -127,7 +127,7 @@ uncertainty with a 5 ps margin; ``make b0-budget``::
   pass: hold buffer area 6.5 um2 (0.03% of cell area, limit 7.0%)
   pass: registers and clock gates moved, resized or removed: 0
 
-The B0 configuration's slack (setup +26.5 ps at SS, hold met in every mode and corner at 10 ps
-uncertainty), electrical (19 of 19) and frozen (6 of 6) checks passed
+The B0 configuration's slack (setup +26.5 ps at SS, hold +6.7 ps at FF with 10 ps
+uncertainty), electrical (19 of 19), frozen (6 of 6) and clocks (24 of 24) checks passed
 (``signoff run signoff/virtio_rx_b0.toml --only slack,electrical,frozen,clocks``). No whole
 sign-off run was made on B0.

@@ -46,8 +46,8 @@ of this file. virtio_rx is one flat level, so flat timing across a hierarchy doe
 | control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs (40 samples) on the final netlist | flow r20, scripts/xprop_reset.py |
 | clock trees | mean insertion of clk and ctrl_clk within 10 ps | 0.4 ps at the slow corner, -0.4 ps at the fast | flow r20, scripts/clock_balance.tcl |
 | DRC, LVS | no class of error beyond a stock block's | DRC had not finished when this table was written; LVS passes | sign-off r20, drc and lvs |
-| clock arrival | port registers within 5% of the period or 30 ps of the mean | had not finished when this table was written | sign-off r20, clocks |
-| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 182 of 130,430 instances changed (0.14%), 6.5 um² of added buffers (0.03%); data transition repaired to 104.5 ps; B0 sign-off checks: slack (setup +26.5 ps at SS, hold met at 10 ps), electrical and frozen pass; its clocks check had not finished | make b0 and b0-budget on r20; B0 sign-off slack, electrical, frozen and clocks |
+| clock arrival | port registers within 5% of the period or 30 ps of the mean | pass (24 of 24 items) | sign-off r20, clocks |
+| B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 182 of 130,430 instances changed (0.14%), 6.5 um² of added buffers (0.03%); data transition repaired to 104.5 ps; B0 sign-off checks: slack (setup +26.5 ps at SS, hold +6.7 ps at FF with 10 ps uncertainty), electrical, frozen and clocks pass | make b0 and b0-budget on r20; B0 sign-off slack, electrical, frozen and clocks |
 
 ## Using the repository
 
@@ -83,8 +83,8 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   (r20). The grid around it reads about 16 mV and the rest of the block at most 17.8 mV, so the
   excess lies in the macro's own joins from its M4 supply pins to M5; they have not been
   strengthened yet. VDD passes at 2.57%.
-- Revision B0 has been through its slack, electrical, frozen and clocks checks only, not a whole
-  sign-off run; its ir check would read A0's VSS drop.
+- Revision B0 has been through its slack, electrical, frozen and clocks checks only (all pass),
+  not a whole sign-off run; its ir check would read A0's VSS drop.
 - The bench's 12 runs take about 48 s, against 40 s.
 - Mutants that survive on RTL `7ddf93f`: `~sweep_last` in queue_state's `seq_write` adds a write
   of zeros to a row that is already zero, which no port shows; the `check_full_next` select stalls
