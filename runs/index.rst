@@ -7,7 +7,7 @@ Overflow is the global router's count of overflowing tracks.
 Area is the standard-cell area in um² after the stage named, macros excluded.
 A run that decided something has a record in this folder.
 ``signoff.csv`` is written by the sign-off command (``signoff run signoff/virtio_rx.toml
---record``, the whole run on r16), and its record check compares later runs' main figures with it.
+--record``, the whole run on r20), and its record check compares later runs' main figures with it.
 
 .. list-table::
    :header-rows: 1

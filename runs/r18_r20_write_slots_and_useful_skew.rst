@@ -95,9 +95,12 @@ Sign-off of r20
 ---------------
 
 The whole sign-off run on r20 (``signoff run signoff/virtio_rx.toml -j 4 --record``) passed
-slack in every mode and corner (54 of 54 items), electrical (19 of 19, every switching port with
-its buffer), LVS, equivalence, crossings, gatesim, bench, coverage, power, routing and the rest
-listed in ``runs/signoff.csv``, and failed static IR drop on VSS::
+27 checks, among them slack in every mode and corner (54 of 54 items), electrical (19 of 19,
+every switching port with its buffer), clocks (24 of 24), DRC (on the 183 windows that it draws of
+912; 123,838 markers in 15 rules that stock blocks break too are not judged), LVS, equivalence,
+crossings, gatesim, bench, coverage and mutants (29 of 30 and 18 of 20 with the bench before
+commit ``e4ea65d``, whose control check kills the survivor ``first_taken`` stuck at 0: 29 of 30
+and 19 of 20 in the sign-off function checks with it), and failed static IR drop on VSS::
 
   fail drop/VSS: 3.5813 % (at most 3), 25.1 mV at u_translation_unit.u_miss_handler.u_request_queue.u_macro (342.248, 20.4)
 

@@ -16,8 +16,9 @@ The picture is drawn by `make picture` from the final database of run r20.
 **Status: revision A0 misses one sign-off item, static IR drop on VSS (3.58% against 3%), and
 revision B0 is built on it.** The whole sign-off run on the layout of r20 (`signoff run
 signoff/virtio_rx.toml -j 4 --record`) gives the figures below unless the source says otherwise;
-setup, hold, transition, port buffers, LVS and equivalence pass in it. The RTL is frozen at commit
-`77442e6`, with later changes each made for a reason from a report: the write data registers'
+setup, hold, transition, port buffers, clocks, DRC, LVS and equivalence pass in it (27 checks
+pass, ir fails). The RTL is frozen at commit `77442e6`, with later changes each made for a
+reason from a report: the write data registers'
 hold multiplexers (`01ba834`), and for the setup misses of the whole sign-off run on r16, two
 write data slots (`dc1a22d`), frees a cycle after their beat (`301a7de`) and the slots on hold
 multiplexers (`7ddf93f`) ([runs/r18_r20_write_slots_and_useful_skew.rst](runs/r18_r20_write_slots_and_useful_skew.rst)).
@@ -41,11 +42,11 @@ of this file. virtio_rx is one flat level, so flat timing across a hierarchy doe
 | throughput | at least 990 beats per 1,000 cycles | 1,000 with 16 contexts parked | bench, test=workload |
 | hit to AW | at most 8 cycles | 8 | bench, test=workload |
 | size | about 80,000 placed instances | 94,481 synthesized cells, 146,089 placed instances (15,659 taps and 22 macros among them), NUM_CONTEXTS 32 | synthesis and flow r20 |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs (48 s in all, against 40 s); coverage passes; 29 of 30 and 18 of 20 mutants caught | sign-off function checks on commit `0a55428` (RTL `7ddf93f`) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs (48 to 50 s in all, against 40 s); coverage passes; 29 of 30 and 19 of 20 mutants caught | sign-off function checks on the RTL of `7ddf93f` with the bench of `e4ea65d` |
 | scan | 32 chains, each in one clock domain | 32 chains, 30,851 flops; the shift simulation passes on every chain | flow r20, scripts/scan_shift.py |
 | control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs (40 samples) on the final netlist | flow r20, scripts/xprop_reset.py |
 | clock trees | mean insertion of clk and ctrl_clk within 10 ps | 0.4 ps at the slow corner, -0.4 ps at the fast | flow r20, scripts/clock_balance.tcl |
-| DRC, LVS | no class of error beyond a stock block's | DRC had not finished when this table was written; LVS passes | sign-off r20, drc and lvs |
+| DRC, LVS | no class of error beyond a stock block's | DRC passes on the 183 windows that the run draws of 912 (123,838 markers in 15 rules that stock blocks break too, not judged); LVS passes | sign-off r20, drc and lvs |
 | clock arrival | port registers within 5% of the period or 30 ps of the mean | pass (24 of 24 items) | sign-off r20, clocks |
 | B0 ECO | 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | 182 of 130,430 instances changed (0.14%), 6.5 um² of added buffers (0.03%); data transition repaired to 104.5 ps; B0 sign-off checks: slack (setup +26.5 ps at SS, hold +6.7 ps at FF with 10 ps uncertainty), electrical, frozen and clocks pass | make b0 and b0-budget on r20; B0 sign-off slack, electrical, frozen and clocks |
 
@@ -85,14 +86,10 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   strengthened yet. VDD passes at 2.57%.
 - Revision B0 has been through its slack, electrical, frozen and clocks checks only (all pass),
   not a whole sign-off run; its ir check would read A0's VSS drop.
-- The bench's 12 runs take about 48 s, against 40 s.
-- Mutants that survive on RTL `7ddf93f`: `~sweep_last` in queue_state's `seq_write` adds a write
-  of zeros to a row that is already zero, which no port shows; the `check_full_next` select stalls
-  a record's room check by one cycle, which the specification's record rules still allow; neither
-  has a test. `first_taken` stuck at 0 (a register access or drop-count write displaced by a
-  first beat is not repeated) survived too; the control run now checks per-queue register reads
-  and writes and drop counts under back-to-back first beats, which fails on that mutant in a
-  bench run, but the sign-off mutant check has not yet been run with it. The bench and coverage checks of the sign-off command pass with it.
+- The bench's 12 runs take 48 to 50 s in the sign-off command's bench check, against 40 s.
+- Two mutants survive: `~sweep_last` in queue_state's `seq_write` adds a write of zeros to a row
+  that is already zero, which no port shows; the `check_full_next` select stalls a record's room
+  check by one cycle, which the specification's record rules still allow. Neither has a test.
 - The bench's drain wait could end while a packet just released to replay had no used record
   yet; it now also waits until every bound packet has its used record. The race was found by
   reading a failure of the new control check on the real RTL, and could have let an earlier
