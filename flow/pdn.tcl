@@ -26,7 +26,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.1 0.098} -max_columns 6 -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the macros' M4 supply pins to M5
+# Join the SRAMs' M4 supply pins to M5
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} \
-  -cells {fakeram_256x128 fakeram7_64x256 fakeregfile_64x64}
+  -cells {fakeram_256x128 fakeram7_64x256}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# Give the request queue's register file a grid of its own from M4 to M8
+# It draws about 9.5 mW on 234 um2, four times the block's density, and through the core grid's few M6-to-M9
+# stacks over it sign-off read 3.58% on VSS at its pins (r20). Dense M5 and M6 and 0.416 um M7 straps, under the
+# deck's 0.64 um, take its current to the M8 straps at every crossing. The left side, where its pins are, keeps
+# no halo, so that signals reach the pins on M4 without passing under the straps. The reserved M7 tracks
+# over it are taken by the straps for those 30 um.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {0 2.0 2.0 2.0} \
+  -cells {fakeregfile_64x64}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.264 -pitch 0.768 -offset 0.3
+add_pdn_stripe -grid register_file -layer M6 -width 0.288 -spacing 0.48 -pitch 1.536 -offset 0.3
+add_pdn_stripe -grid register_file -layer M7 -width 0.416 -spacing 0.584 -pitch 2.0 -offset 0.3
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
+add_pdn_connect -grid register_file -layers {M6 M7} -cut_pitch {0.1 0.098}
+add_pdn_connect -grid register_file -layers {M7 M8} -cut_pitch {0.1 0.098}
