@@ -30,7 +30,7 @@ each run.
      - Two contexts are parked on one key. The key is resolved and then invalidated or evicted before the first replay reads the IOTLB. The replay misses and merges onto the other parked context, so no request is held and both wait forever. A merge onto a lookup that is then dropped at its cap ends the same way.
      - high
      - A miss merges only onto a key whose request flag is set, or onto a lookup ahead of it that ends in a new request.
-     - message model, pipeline model, ``test=replay``
+     - message model, pipeline model, ``test=replay`` (the run puts an invalidate right behind the resolve at four distances, but at each of them both replays read the IOTLB before the invalidate, so the first case is checked by the two models only)
    * - R2
      - A lookup reads the ways just before the fill is written, and the resolve is applied before the lookup reaches its park decision. It parks after the resolve and no second resolve comes for it.
      - high

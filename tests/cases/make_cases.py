@@ -65,25 +65,30 @@ class Case:
     def command(self, opcode, dev=0, way=0, valid=0):
         self.write(vm.ADDR_CMD, opcode | (dev << 4) | (way << 10) | (valid << 12))
 
+    # Write an ARG word unless the model already holds the value
+    def write_arg(self, index, data):
+        if self.model.args[index] != data:
+            self.write(vm.ADDR_ARG0 + 4 * index, data)
+
     def fill(self, dev, iova, gpa_page, way=None, valid=1):
         if way is None:
             way = self.way_for(dev, iova)
-        self.write(vm.ADDR_ARG0, iova & 0xFFFFF000)
-        self.write(vm.ADDR_ARG0 + 4, iova >> 32)
-        self.write(vm.ADDR_ARG0 + 8, (gpa_page & 0xFFFFF) << 12)
-        self.write(vm.ADDR_ARG0 + 12, gpa_page >> 20)
+        self.write_arg(0, iova & 0xFFFFF000)
+        self.write_arg(1, iova >> 32)
+        self.write_arg(2, (gpa_page & 0xFFFFF) << 12)
+        self.write_arg(3, gpa_page >> 20)
         self.command(vm.OP_IOTLB_WRITE, dev, way, valid)
 
     def key_command(self, opcode, dev, iova):
-        self.write(vm.ADDR_ARG0, iova & 0xFFFFF000)
-        self.write(vm.ADDR_ARG0 + 4, iova >> 32)
+        self.write_arg(0, iova & 0xFFFFF000)
+        self.write_arg(1, iova >> 32)
         self.command(opcode, dev)
 
     def regions(self, dev, pair, even, odd):
         for i in range(4):
-            self.write(vm.ADDR_ARG0 + 4 * i, (even >> (32 * i)) & vm.MASK32)
+            self.write_arg(i, (even >> (32 * i)) & vm.MASK32)
         for i in range(4):
-            self.write(vm.ADDR_ARG0 + 16 + 4 * i, (odd >> (32 * i)) & vm.MASK32)
+            self.write_arg(4 + i, (odd >> (32 * i)) & vm.MASK32)
         self.command(vm.OP_REGION_WRITE, dev, pair)
 
     def queue(self, queue, dev, enable=1):
