@@ -157,7 +157,7 @@ B0_ROUNDS ?= 3
 B0_HOLD_MARGIN ?= 5
 # Percent below the B0 data transition limit that the ECO repairs to
 B0_SLEW_MARGIN ?= 5
-B0_INPUTS := $(STAMPS)/final.sha $(B0_SDC) $(B0_ECO_TCL)
+B0_INPUTS := $(STAMPS)/final.sha $(FLOW_SDC) $(B0_SDC) $(B0_ECO_TCL)
 ORFS_B0 = $(subst FLOW_VARIANT=base,FLOW_VARIANT=b0,$(ORFS))
 config_value = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
@@ -169,7 +169,7 @@ $(BUILD)/b0/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/b0.sha
 	@mkdir -p $(BUILD)/b0 $(B0_RESULTS) $(BUILD)/orfs/logs/asap7/$(DESIGN)/b0
 	@echo "b0: ECO on $(RESULTS)/6_final.odb, log in $(BUILD)/b0/eco.log"
 	cat $(RESULTS)/6_final.sdc $(B0_SDC) > $(B0_RESULTS)/5_route.sdc
-	@IN_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(B0_RESULTS)/5_route.odb SDC_FILES=$(B0_RESULTS)/5_route.sdc \
+	@IN_ODB=$(RESULTS)/6_final.odb OUT_ODB=$(B0_RESULTS)/5_route.odb SDC_FILES="$(FLOW_SDC) $(B0_SDC)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) ROUNDS=$(B0_ROUNDS) HOLD_MARGIN=$(B0_HOLD_MARGIN) SLEW_MARGIN_PCT=$(B0_SLEW_MARGIN) \
 	  SIGNAL_LAYERS=$(call config_value,MIN_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
 	  CLOCK_LAYERS=$(call config_value,MIN_CLK_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
@@ -242,7 +242,7 @@ $(ROUTE_REPORT): $(BUILD)/route/$(DESIGN).def scripts/route_report.tcl
 	@mkdir -p $(dir $@)
 	@echo "route-report: extracted timing and checks of $(RESULTS)/5_route.odb, log in $(basename $@).log"
 	@rm -f $@
-	@ODB_FILE=$(RESULTS)/5_route.odb SDC_FILE=$(RESULTS)/5_route.sdc DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
+	@ODB_FILE=$(RESULTS)/5_route.odb SDC_FILE=$(FLOW_SDC) DRC_REPORT=$(REPORTS)/5_route_drc.rpt \
 	  REPORT_FILE=$@ PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_CORES) \
 	  $(OPENROAD_EXE) -exit scripts/route_report.tcl > $(basename $@).log 2>&1 \
 	  || { tail -n 20 $(basename $@).log; exit 1; }

@@ -1,12 +1,21 @@
 # Routed design check
 
+# Choose the port budgets' reference registers again on the routed wires
+# The constraints written at the tree name the registers that stood nearest each clock's mean arrival then.
+# On the routed wires sign-off chose another register, and on r21 it read hold -6.0 ps from dma_bvalid at SS
+# where this step had read +11.5 ps, so the constraints are read again on extracted wires before the repair.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 # Repair timing on the routed wires, where the tool settings give a script for it
 if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
   source $::env(ROUTE_REPAIR_TCL)
 }
 
 # Extract the routed parasitics and time with them
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route.spef
 read_spef $::env(RESULTS_DIR)/5_2_route.spef

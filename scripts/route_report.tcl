@@ -64,6 +64,12 @@ write_spef $spef
 read_spef $spef
 dict set items parasitics extracted
 
+# Read the constraints again on the extracted wires
+# The port budgets count from the register nearest each clock's mean arrival, so that register is chosen
+# on the routed wires, as sign-off chooses it on the final layout.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # Report worst slack of each corner
 foreach corner {slow fast} {
   set setup [worst_slack -max -corner $corner]
