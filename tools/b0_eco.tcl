@@ -28,22 +28,9 @@ foreach {corner code} {slow SS fast FF} {
   }
 }
 
-# Read the routed A0 database with the B0 constraints
+# Read the routed A0 database
 puts "b0_eco: reading $::env(IN_ODB)"
 read_db $::env(IN_ODB)
-set ::clock_tree_built 1
-foreach sdc $::env(SDC_FILES) {
-  puts "b0_eco: constraints $sdc"
-  source $sdc
-}
-set_propagated_clock [all_clocks]
-# Aim the data transition repair below the B0 limit by the margin, since sign-off's extraction reads
-# transitions a few percent above the router's (B0 layout of r16: 113.7 ps at the sign-off against 110)
-if {[info exists ::env(SLEW_MARGIN_PCT)] && $::env(SLEW_MARGIN_PCT) ne ""} {
-  set data_limit [expr {110.0 * (100.0 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
-  puts [format "b0_eco: data transition repaired to %.1f ps" $data_limit]
-  set_max_transition $data_limit [current_design]
-}
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
@@ -84,13 +71,30 @@ foreach inst [$block getInsts] {
 }
 puts "b0_eco: $held clock tree cells, registers and macros held"
 
+# Read the B0 constraints on extracted wires
+# The port budgets count from the register nearest each clock's mean arrival, which is chosen on these wires.
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $rcx_rules
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  puts "b0_eco: constraints $sdc"
+  source $sdc
+}
+set_propagated_clock [all_clocks]
+# Aim the data transition repair below the B0 limit by the margin, since sign-off's extraction reads
+# transitions a few percent above the router's (B0 layout of r16: 113.7 ps at the sign-off against 110)
+if {[info exists ::env(SLEW_MARGIN_PCT)] && $::env(SLEW_MARGIN_PCT) ne ""} {
+  set data_limit [expr {110.0 * (100.0 - $::env(SLEW_MARGIN_PCT)) / 100.0}]
+  puts [format "b0_eco: data transition repaired to %.1f ps" $data_limit]
+  set_max_transition $data_limit [current_design]
+}
+
 # Repair hold and transition on extracted wires
 # Each round routes its changes and extracts again; cells stay where they are and setup is kept.
 repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds $::env(ROUNDS) \
   -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
 
 # Report the result on a fresh extraction
-define_process_corner -ext_model_index 0 slow
 extract_parasitics -ext_model_file $rcx_rules
 report_worst_slack -max
 report_worst_slack -min
