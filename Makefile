@@ -307,13 +307,37 @@ signoff: views
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the command and every own check passed"
 
-# Continuous integration, stopping at the first failure
-CI_STEPS := tools function synth route check-floorplan early flow-gate equiv
+# Continuous integration
+# The function checks need no layout, so they run beside the layout steps, which stop at the first failure.
+# Their cores and the flow's together fill the machine's 15.
+CI_FUNCTION_CORES ?= 7
+CI_LAYOUT_STEPS := synth route check-floorplan early flow-gate equiv
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
+	@mkdir -p $(BUILD)
+	@echo "ci: tools"
+	@$(MAKE) --no-print-directory tools || { echo "ci: tools failed"; exit 1; }
+	@echo "ci: function, beside the layout steps, log in $(BUILD)/ci_function.log"
+	@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory function SIGNOFF_CORES=$(CI_FUNCTION_CORES) > $(BUILD)/ci_function.log 2>&1; \
+	  echo $$? > $(BUILD)/ci_function.status ) & \
+	function_job=$$!; \
+	failed=""; \
+	for step in $(CI_LAYOUT_STEPS); do \
+	  step_start=$$(date +%s); \
 	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	  echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_CORES=$(CI_FUNCTION_CORES); then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - step_start )) s"; \
+	  else \
+	    echo "ci: $$step failed after $$(( $$(date +%s) - step_start )) s"; failed="$$step"; break; \
+	  fi; \
 	done; \
-	echo "ci: all steps passed"
+	echo "ci: waiting for function"; \
+	wait $$function_job; \
+	cat $(BUILD)/ci_function.log; \
+	if [ "$$(cat $(BUILD)/ci_function.status 2>/dev/null)" != "0" ]; then \
+	  echo "ci: function failed"; failed="$$failed function"; \
+	else \
+	  echo "ci: function passed"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed after $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+	echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"

@@ -1,10 +1,12 @@
 Continuous integration
 ======================
 
-Each landing runs ``make ci``, which builds the block at full size through detailed routing and
-stops at the first step that fails. The function checks come first, so that a fault of the RTL
-or the bench shows before the layout is built. Which tool runs each step is told in Tools,
-under Steps and tools.
+Each landing runs ``make ci``, which builds the block at full size through detailed routing. After
+the tools step, the function checks run beside the layout steps, since they need no layout: their
+log goes to ``build/virtio_rx/ci_function.log`` and is printed when they end. The layout steps
+stop at the first one that fails, and ``make ci`` fails if either side failed. The function checks
+take 7 cores and the flow 8, which fills the 15 of the CI machine. Which tool runs each step is
+told in Tools, under Steps and tools.
 
 Steps
 -----
@@ -42,8 +44,10 @@ Flow gate
 ``make route-report`` reads the routed database in the router, extracts its parasitics with the
 kit's extraction rules and writes ``build/virtio_rx/route_report/route_report.txt``, one key
 and value a line. The rules hold one model, so the slow and the fast corner are timed with the
-same extracted parasitics and the libraries of their own corner, in the functional mode. No
-on-chip variation is applied.
+same extracted parasitics and the libraries of their own corner, in the functional mode, with
+the constraints' 5% derates. The layout constraints are read again once the wires are extracted,
+so that the port budgets count from the register nearest each clock's mean arrival on the routed
+wires, as they do in sign-off.
 
 ``make flow-gate`` reads that report and the router's logs, and fails on each item below that
 is not met and that no row of ``signoff/pending`` covers.
