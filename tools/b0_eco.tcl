@@ -44,6 +44,7 @@ foreach port {clk ctrl_clk} {
   lappend queue [[$block findBTerm $port] getNet]
 }
 set seen [dict create]
+set locked {}
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -66,6 +67,8 @@ foreach inst [$block getInsts] {
   if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]
       || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
     incr held
   }
 }
@@ -93,6 +96,12 @@ if {[info exists ::env(SLEW_MARGIN_PCT)] && $::env(SLEW_MARGIN_PCT) ne ""} {
 # Each round routes its changes and extracts again; cells stay where they are and setup is kept.
 repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds $::env(ROUNDS) \
   -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
+
+# Give the held cells their status back
+# They were locked through the repair, since its legalising moved a held register by one site (r22).
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
 
 # Report the result on a fresh extraction
 extract_parasitics -ext_model_file $rcx_rules
