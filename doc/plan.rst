@@ -358,6 +358,11 @@ The table takes the clock at the port registers as ideal and the same 20 ps unce
 on ``ctrl_clk``.
 After the clock tree is built, its insertion delay adds to the input budgets and comes
 off the output budgets, so port registers are placed against their pins.
+The insertion delay counted is that of the register nearest the clock's mean arrival.
+The routed repair, the route report and the B0 ECO choose that register again on the routed
+wires, as sign-off does on the final layout, because the one chosen at the tree had drifted
+38 ps late by routing (*r21 and r22: a grid for the register file, and port budgets on routed
+wires*).
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +546,13 @@ The M8 and M9 straps are 2 um wide, the deck's largest width, with a VDD and a V
 The bump rows hold both rails in turn, and the request-queue macro stands midway between a VDD
 and a VSS bump column (*r18 to r20: write data slots, a region that holds, clocks for early
 registers, and the grid*).
-Macro grids join each macro's M4 supply pins to M5.
+Macro grids join each SRAM's M4 supply pins to M5.
+The request queue's register file draws about four times the block's density, so it has a grid
+of its own from M4 to M8: M5 straps of 0.12 um at 0.768 um, M6 straps of 0.288 um at 1.536 um
+and M7 straps of 0.416 um at 2 um, joined at every crossing and to the M8 straps above, with no
+halo on its pin side.
+Through the core grid alone its pins read 3.58% on VSS (r20); with its own grid, 2.64% (*r21 and
+r22: a grid for the register file, and port budgets on routed wires*).
 Sign-off feeds the mesh from bump points on M9 at the pitch recorded in the *virtio_rx
 integration notes*.
 

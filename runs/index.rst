@@ -232,3 +232,23 @@ A run that decided something has a record in this folder.
      - 0
      - 21,509
      - :doc:`r18_r20_write_slots_and_useful_skew`
+   * - r21
+     - 7ddf93f, grid of its own for the register file
+     - final GDS, route report, sign-off run stopped after 20 checks
+     - +8.1 (sign-off hold -6.0 at SS)
+     - 0
+     - +11.4
+     - 121
+     - 0
+     - 21,203
+     - :doc:`r21_r22_register_file_grid`
+   * - r22
+     - as r21, port budgets' reference registers chosen on routed wires
+     - final GDS, route report, B0, whole sign-off run
+     - +21.8
+     - 0
+     - +11.4
+     - 121
+     - 0
+     - 21,232
+     - :doc:`r21_r22_register_file_grid`
