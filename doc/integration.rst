@@ -126,7 +126,7 @@ M8 and M9 inside the block carry only its power mesh.
 M7 reservation                             value
 =========================================  ==========================
 first reserved track, x from block origin  0.016 um, then every 0.192 um
-reserved tracks across the block           1,940 of 5,820 vertical M7 tracks
+reserved tracks across the block           1,959 of 5,877 vertical M7 tracks
 =========================================  ==========================
 
 Power
@@ -137,8 +137,8 @@ tile's bumps through M9.
 Static IR drop inside the block stays under 3% of the supply on each of VDD and VSS.
 The block is one flat level and takes that whole limit, so the tile's grid above it
 adds its own drop on top.
-The analysis assumes 3 mW for each 256x128 and 64x256 macro and 1 mW for the 64x64,
-64 mW for the 22 macros together.
+The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64 on top of the
+power that their Liberty views give for the workload.
 
 =========================================  ==========================
 bump plan                                  value

@@ -71,3 +71,33 @@ register, so the held cells are now locked through the repair::
   pass: instances changed 310 (0.23%, limit 3.0%)
   pass: hold buffer area 8.7 um2 (0.04% of cell area, limit 7.0%)
   pass: registers and clock gates moved, resized or removed: 0
+
+Sign-off of r22
+---------------
+
+The whole sign-off run on r22 (``signoff run signoff/virtio_rx.toml -j 6 --record``) passed slack
+in every mode and corner (54 of 54 items), electrical (19 of 19), ir, DRC (on the 183 windows that
+it draws of 912; 125,491 markers in 15 rules that stock blocks break too are not judged), LVS,
+equivalence, crossings, gatesim, routing, power, bench and coverage::
+
+  setup func: +24.1 ps SS, +106.8 ps TT, +139.8 ps FF
+  hold func:  +26.5 ps SS, +18.1 ps TT, +11.3 ps FF
+  drop/VDD: 1.57 % (11.0 mV)
+  drop/VSS: 2.67 % (18.7 mV) at u_translation_unit.u_miss_handler.u_request_queue.u_macro
+
+The bench's 12 runs took 24.7 s together (sum of their wall times in the bench check).
+
+===========================  ===================  ===================
+figure                       r20                  r22
+===========================  ===================  ===================
+setup WNS at SS, func        +26.5 ps             +24.1 ps
+worst hold, FF               +11.7 ps             +11.3 ps
+static drop, VDD             2.57%                1.57%
+static drop, VSS             3.58%                2.67%
+===========================  ===================  ===================
+
+Revision B0 on r22: the B0 configuration's slack (setup +22.5 ps at SS, hold +6.3 ps at FF with
+10 ps uncertainty), electrical (19 of 19) and frozen checks passed (``signoff run
+signoff/virtio_rx_b0.toml -j 3 --only slack,electrical,frozen,clocks``). A whole B0 run started
+beside the A0 run was stopped by the machine's memory limit (the kernel ended it at 15 GB) after
+its placement check, so B0 has had no whole sign-off run.
