@@ -560,16 +560,19 @@ Static IR drop must stay under 3% of the supply on each rail, VDD and VSS, which
 18.9 mV at 0.63 V.
 In a hierarchy that limit would be shared between the levels, since their drops add.
 virtio_rx is one flat level with no level inside it, so it takes all of the 3%.
-The analysis assumes 3 mW for each 256x128 and 64x256 macro and 1 mW for the 64x64.
+The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64, on top of the
+power that their Liberty views give for the workload.
+The workload figures are those of the whole sign-off run on r22, at TT.
 
 =====================================  =========================================
 load                                   power
 =====================================  =========================================
-17 x fakeram_256x128                   51 mW
-4 x fakeram7_64x256                    12 mW
-1 x fakeregfile_64x64                  1 mW
-macros together                        64 mW, about 102 mA at 0.63 V
-standard cells, workload activity      measured (run to be filled)
+17 x fakeram_256x128, added            51 mW
+4 x fakeram7_64x256, added             12 mW
+1 x fakeregfile_64x64, added           1 mW
+22 macros in the workload              164.2 mW, the added 64 mW included
+standard cells in the workload         52.3 mW (17.0 mW of it in the clock trees)
+block                                  216.5 mW
 =====================================  =========================================
 
 Clocks

@@ -101,3 +101,11 @@ Revision B0 on r22: the B0 configuration's slack (setup +22.5 ps at SS, hold +6.
 signoff/virtio_rx_b0.toml -j 3 --only slack,electrical,frozen,clocks``). A whole B0 run started
 beside the A0 run was stopped by the machine's memory limit (the kernel ended it at 15 GB) after
 its placement check, so B0 has had no whole sign-off run.
+
+The run ended::
+
+  SIGNOFF PASS virtio_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with mutants (29 of 30 and 19 of 20; survivors ``~sweep_last`` and ``check_full_next`` as before),
+clocks (24 of 24), constrained, exceptions and sdc passing too, and power 216.5 mW on the workload.
+Its figures are in ``runs/signoff.csv``.
