@@ -84,7 +84,8 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 
 - Revision B0 has passed its slack, electrical and frozen checks on r22, not a whole sign-off
   run: one started beside the A0 run was ended by the machine's memory limit. Its clocks check
-  and its ir check (the grid is A0's) have not been run on r22.
+  was started on r22 and had not ended when these figures were written, and its ir check (the
+  grid is A0's) has not been run on r22.
 - Two mutants survive: `~sweep_last` in queue_state's `seq_write` adds a write of zeros to a row
   that is already zero, which no port shows; the `check_full_next` select stalls a record's room
   check by one cycle, which the specification's record rules still allow. Neither has a test.
