@@ -44,7 +44,14 @@ set_design_rules -same_polarity
 # Read the design
 set rtl_files [split [string trim $::env(RTL_FILES)]]
 puts "synth: [llength $rtl_files] RTL files"
-read_rtl -top $top {*}$rtl_files
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting [string trim $::env(SYNTH_PARAMETERS)] {
+        puts "synth: top parameter $setting"
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Leave room for what layout loses

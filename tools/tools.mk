@@ -42,8 +42,10 @@ SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_SDC ?= constraints/func.sdc
 SLVT_LIMIT ?= 35
+# Top parameter overrides as NAME=VALUE words, none by default
+SYNTH_PARAMETERS ?=
 SYNTH_CMD = FLOW_HOME=$(FLOW_HOME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(TOOL_THREADS) \
-  RTL_FILES="$(RTL_FILES)" $(GATESYN) tools/synth.tcl
+  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" RTL_FILES="$(RTL_FILES)" $(GATESYN) tools/synth.tcl
 
 .PHONY: tools synth slvt equiv
 
