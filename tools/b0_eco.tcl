@@ -92,10 +92,96 @@ if {[info exists ::env(SLEW_MARGIN_PCT)] && $::env(SLEW_MARGIN_PCT) ne ""} {
   set_max_transition $data_limit [current_design]
 }
 
-# Repair hold and transition on extracted wires
-# Each round routes its changes and extracts again; cells stay where they are and setup is kept.
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds $::env(ROUNDS) \
-  -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
+# Record every logic instance's cell and place before the ECO
+proc physical_only {inst} {
+  return [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]
+}
+set start [dict create]
+foreach inst [$block getInsts] {
+  if {![physical_only $inst]} {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+# Count the logic instances added, resized, moved and removed since the start
+proc eco_changes {block start} {
+  set added 0
+  set resized 0
+  set moved 0
+  set seen 0
+  foreach inst [$block getInsts] {
+    if {[physical_only $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    incr seen
+    lassign [dict get $start $name] master location
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+    }
+    if {[$inst getLocation] ne $location} {
+      incr moved
+    }
+  }
+  return [list $added $resized $moved [expr {[dict size $start] - $seen}]]
+}
+
+# Find the worst transition on data nets
+proc worst_data_transition {block} {
+  set worst 0.0
+  set worst_pin ""
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || [sta::is_clock $pin]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+# Report one round's figures
+proc eco_round_report {round block start} {
+  lassign [eco_changes $block $start] added resized moved removed
+  lassign [worst_data_transition $block] transition pin
+  set setup_slow [worst_slack -max -corner slow]
+  set hold_slow [worst_slack -min -corner slow]
+  set hold_fast [worst_slack -min -corner fast]
+  puts [format "b0_eco: round %d, %d added, %d resized, %d moved, %d removed, setup %.2f ps (slow), hold %.2f ps (slow) %.2f ps (fast), worst data transition %.1f ps at %s, %d transition and %d load violations" \
+    $round $added $resized $moved $removed [expr {$setup_slow}] [expr {$hold_slow}] [expr {$hold_fast}] $transition $pin \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return [expr {$added + $resized + $moved + $removed}]
+}
+
+# Repair hold and transition on extracted wires, one round at a time
+# Each round routes its changes and extracts again; cells stay where they are and setup is kept. The rounds end
+# when one changes nothing.
+eco_round_report 0 $block $start
+set changed 0
+for {set round 1} {$round <= $::env(ROUNDS)} {incr round} {
+  repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds 1 \
+    -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
+  extract_parasitics -ext_model_file $rcx_rules
+  set total [eco_round_report $round $block $start]
+  if {$total == $changed} {
+    puts "b0_eco: round $round changed nothing, the rounds end"
+    break
+  }
+  set changed $total
+}
 
 # Give the held cells their status back
 # They were locked through the repair, since its legalising moved a held register by one site (r22).

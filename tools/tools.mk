@@ -116,3 +116,24 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  grep -E 'Verdict|diagnosis' run.log | head -n 12; \
 	  echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  exit $$status
+
+# Equivalence of the B0 netlist with the A0 netlist
+# Registers pair one to one and every port is compared, scan and test ports included.
+B0_EQUIV_GOLDEN ?= $(BUILD)/final/$(DESIGN).v
+B0_EQUIV_NETLIST ?= $(BUILD)/b0/$(DESIGN).v
+B0_EQUIV_DIR ?= $(shell realpath -m $(BUILD)/b0_equiv)
+
+.PHONY: b0-equiv
+b0-equiv: $(B0_EQUIV_GOLDEN) $(B0_EQUIV_NETLIST)
+	@echo "b0-equiv: $(B0_EQUIV_NETLIST) against $(B0_EQUIV_GOLDEN) in $(B0_EQUIV_DIR)"
+	@rm -rf $(B0_EQUIV_DIR)
+	@mkdir -p $(B0_EQUIV_DIR)/in
+	@cp $(B0_EQUIV_GOLDEN) $(B0_EQUIV_DIR)/in/a0.v
+	@cp $(B0_EQUIV_NETLIST) $(B0_EQUIV_DIR)/in/b0.v
+	@sed -e "s|@TOP@|$(DESIGN)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL)|" -e "/^#/d" tools/eqcheck_b0_job.yaml.in > $(B0_EQUIV_DIR)/job.yaml
+	@echo "b0-equiv: proving, log in $(B0_EQUIV_DIR)/run.log"
+	@cd $(B0_EQUIV_DIR) && start=$$(date +%s) && status=0 && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -E 'Verdict|diagnosis' run.log | head -n 12; \
+	  echo "b0-equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  exit $$status
