@@ -3,32 +3,94 @@ virtio_rx integration notes
 
 virtio_rx is one flat hard block of the network-emulation tile, one for each 400 Gb/s
 port.
-It is delivered as an A0 revision, signed off on current rules, and a B0 revision for
-the updated aging rules, both in the same outline and pins.
-These notes give what you need to place and connect it.
-The port behaviour is in the *virtio_rx interface*, and the derivation of every figure
+It is delivered in two revisions in the same outline, pins and clock tree.
+A0 is signed off on the current rules, and B0 is an ECO on A0's routed database for the
+updated aging rules.
+These notes give what you need to place, connect and time either revision.
+The port behaviour is in the *virtio_rx interface*, and the derivation of every budget
 here is in the *virtio_rx design plan*.
+
+The figures come from run r22 unless a row says otherwise.
+r22 is the layout of the RTL of commit ``7ddf93f`` with the flow of commit ``c6aa368``,
+signed off by ``signoff run signoff/virtio_rx.toml -j 6 --record`` (SIGNOFF PASS).
+The next clean run replaces them.
 
 Views
 -----
 
-Each revision is delivered with the views below, built by ``make`` from the
-repository.
+Each revision is delivered as the files below.
+``make views`` writes A0's into ``build/virtio_rx/views/``, and ``make views-b0`` writes
+B0's into ``build/virtio_rx/b0_views/``.
+``make signoff`` builds both from a clean checkout, with the layout and the ECO before
+them.
 
-==========================  ============================================================
-view                        content
-==========================  ============================================================
-GDS                         layout, macros merged
-LEF                         abstract with pins, obstructions and the M7 reservation
-Liberty                     timing model at the slow (SS) and fast (FF) corners
-netlist                     routed Verilog netlist, scan chains stitched
-SPEF                        extracted parasitics at both corners
-SDC                         one constraint file per mode (func, shift, capture)
-==========================  ============================================================
+========  ==================================================  ============================================
+view      file                                                content
+========  ==================================================  ============================================
+GDS       ``virtio_rx.gds``                                   layout, macros merged
+netlist   ``virtio_rx.v``                                     routed Verilog netlist, scan chains stitched
+LEF       ``virtio_rx.lef``                                   abstract with pins and obstructions
+Liberty   ``virtio_rx_slow.lib``, ``virtio_rx_fast.lib``      timing model at each corner
+SPEF      ``virtio_rx_slow.spef``, ``virtio_rx_fast.spef``    extracted parasitics
+SDC       A0: ``virtio_rx.sdc``; B0: one file a mode          constraints the views were timed with
+========  ==================================================  ============================================
 
-B0 also comes with its ECO script and the record of its rounds.
-B0 is equivalent to A0's netlist, so you can swap the views without changing the
-connections.
+==========  ================================  ============================
+corner      cells                             Liberty view
+==========  ================================  ============================
+slow        SS, 0.63 V, 100 C                 ``virtio_rx_slow.lib``
+fast        FF, 0.77 V, 0 C                   ``virtio_rx_fast.lib``
+==========  ================================  ============================
+
+Each Liberty view is written in a session of its own, with only its corner loaded, from
+the final database and an SDC without the ports' driving cells.
+The SRAM macros have typical views only, at both corners, with 10% derates either way.
+The kit has one set of extraction rules, so the two SPEF files are the same extraction
+(on r22 they are byte for byte equal), and only the cells' corner differs.
+A0's SDC is the functional mode as the flow wrote it on the final layout.
+It also holds the layout's early arrival on the two reset pins, which the sign-off
+functional mode does not.
+The shift and capture modes are in ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
+
+Read-back of the views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` reads a views folder back against the final DEF of the same
+layout.
+It compares the LEF's size, pins and obstructions with the DEF, and times a few ports
+through each Liberty view against the block's own timing from the netlist, the corner's
+SPEF and the SDC, with a tolerance of 5 ps.
+It ran on r22's A0 views (``python3 scripts/check_views.py build/r22/views --def
+build/r22/final/virtio_rx.def --work DIR --threads 4``) and failed on the LEF and both
+Liberty views.
+
+============  =======  ==================================================================
+view          result   finding on r22
+============  =======  ==================================================================
+GDS           pass     structure ``virtio_rx`` present
+netlist       pass     133,203 instances link at both corners
+SDC           pass     read at both corners
+SPEF          pass     every driver with a load annotated; 381 unloaded outputs have no wire
+LEF           fail     size, 1,091 pins, layers and edges match; M7 obstructed over the whole
+                       block, reserved tracks included
+Liberty       fail     setup and hold arcs within 3 ps but one (rx_axis_tvalid hold, 5.9 ps
+                       pessimistic at SS); clock-to-output 12 to 31 ps off at each corner
+============  =======  ==================================================================
+
+The clock-to-output arcs of r22's Liberty views carry no on-chip variation derate,
+while their setup and hold arcs do.
+At SS the views give the outputs 26 to 31 ps too early for setup and 18 to 29 ps too late
+for hold, so a tile timed with them reads both checks optimistic.
+Until the views carry the derate, give the block's cell the derate of its own sign-off
+on cell delays only, which leaves the setup and hold arcs as they are::
+
+   set_timing_derate -cell_delay -early 0.95 [get_lib_cells */virtio_rx]
+   set_timing_derate -cell_delay -late 1.05 [get_lib_cells */virtio_rx]
+
+With these lines the three outputs checked read within 5.4 ps of the block's timing at
+SS, in a run of the script's timer step by hand with the two lines added.
+The fast corner was not read back with them.
+The LEF's finding is under Pins and layers.
 
 Clocks
 ------
@@ -36,37 +98,183 @@ Clocks
 =============  ===========  ================================================
 clock port     period       ports it clocks
 =============  ===========  ================================================
-``clk``        640 ps       stream, buffer and used records, AXI4 write
+``clk``        640 ps       stream, buffer and used records, AXI4 write, scan
 ``ctrl_clk``   1,280 ps     AXI4-Lite control port, ``irq``
 =============  ===========  ================================================
 
 ``ctrl_clk`` must be synchronous to ``clk`` at a 2:1 ratio with rising edges aligned at
 the block's pins, because the crossings inside are timed as synchronous paths with no
 synchroniser.
-The block balances the mean insertion delay of its two trees to within 10 ps.
+The block balances the mean insertion delay of its two trees to within 10 ps, so the
+tile only has to bring both rising edges to the pins together.
 Both clocks carry 20 ps of setup uncertainty, and 5 ps of hold uncertainty in A0 and
 10 ps in B0.
-You time the control port and ``irq`` against ``ctrl_clk`` at the block's boundary.
 In shift and capture both clock pins are driven at 10 ns.
+
+=================================  ==============  ==============  ==========
+mean insertion delay (r22)         SS              FF              limit
+=================================  ==============  ==============  ==========
+``clk``                            367.9 ps        215.4 ps
+``ctrl_clk``                       366.3 ps        220.6 ps
+difference, ``clk`` less ctrl      1.6 ps          -5.2 ps         10 ps
+=================================  ==============  ==============  ==========
+
+The table is ``make clock-balance`` on the final layout of r22, timed with each
+corner's parasitics.
 
 Port timing
 -----------
 
+The port budgets count from the block's own clock, not from its clock pin.
+Each input and output delay is given against the clock's arrival at a reference register,
+the register whose arrival stands nearest the clock's mean insertion delay.
+The flow chooses that register again on the routed wires, and sign-off chooses it afresh
+on the final layout at each corner.
+For the tile this means that the registers that launch into the block and capture from
+it are taken as clocked at the block's mean insertion delay, about 368 ps after the clock
+pin at SS on r22.
+Clock the tile's neighbouring registers that late, or take the difference from the
+budgets below.
+The Liberty views count from the clock pin, so a tile timed with them sees the insertion
+delay itself.
+
 Every input is characterised with a BUFx4_ASAP7_75t_R driver and every output with a
 4 fF load.
+The minimum input and output delay is 0 ps everywhere.
 
-==============================  ===========  =====================
-interface                       clock        external delay
-==============================  ===========  =====================
-packet stream                   clk          260 ps
-buffer and used records         clk          290 ps
-AXI4 write                      clk          320 ps
-AXI4-Lite and interrupt         ctrl_clk     600 ps
-scan and test inputs            test clock   30% of the test period
-==============================  ===========  =====================
+===========================  ================================  ==========  ===========
+interface                    ports                             clock       max delay
+===========================  ================================  ==========  ===========
+packet stream                ``rx_axis_*``                     clk         260 ps
+buffer and used records      ``buf_*``, ``used_*``             clk         290 ps
+AXI4 write                   ``dma_*``                         clk         320 ps
+AXI4-Lite and interrupt      ``csr_*``, ``irq``                ctrl_clk    600 ps
+scan, functional mode        ``scan_in``, ``scan_out``         clk         192 ps
+scan and test, test modes    all ports but the clocks          10 ns       3,000 ps
+===========================  ================================  ==========  ===========
 
+==========  ==============================================================  ============
+clock       reference register on r22                                       ports on it
+==========  ==============================================================  ============
+clk         ``u_translation_unit.u_context_array.g_field[4].host_q[12]``    969
+ctrl_clk    ``u_csr.command_toggle``                                        116
+==========  ==============================================================  ============
+
+The reference registers are chosen on each layout, so their names change from run to
+run.
 Every output but ``scan_out`` comes straight from a flop.
-The resets are asynchronous at the pins.
+The reset pins are asynchronous, and each is bound to one period of its clock from the
+pin to the first stage of its synchroniser, with the clock latency left out.
+
+Pins and layers
+---------------
+
+=======  ==========================================================  =====  =======
+edge     interfaces                                                  pins   layers
+=======  ==========================================================  =====  =======
+west     packet stream                                               315    M4, M6
+north    buffer records, used records                                196    M5
+east     AXI4 write                                                  393    M4, M6
+south    AXI4-Lite, interrupt, clocks, resets, scan and test         185    M5
+=======  ==========================================================  =====  =======
+
+The counts are those of r22's LEF and DEF, which agree on every pin's layer, edge and
+place.
+The block is 376.11 x 236.79 um on r22, and each pin stands on a track of its layer.
+
+The scan pins stand on the south edge in pairs, one pair under each chain's strip of
+flops.
+The south edge, less 4 um at each corner, is cut into 32 equal strips, 11.50 um wide on
+r22's outline, one a chain from west to east.
+``scan_in[i]`` stands at a quarter of strip i and ``scan_out[i]`` at three quarters, on
+the nearest free M5 track, and the clocks, resets, test controls and the control port
+take the free tracks between them.
+This placement comes in with the next run.
+On r22 the 64 scan pins stood in two groups under the west half of the south edge.
+
+The block routes signals on M1 to M7, and M8 and M9 inside it carry only its power mesh.
+Every third vertical M7 track is reserved for the tile's buses.
+The block's own wires keep off those tracks, which are broken only where the supply
+stacks from M6 to M9 land on M7.
+
+=========================================  ====================================
+M7 reservation                             value
+=========================================  ====================================
+track pitch, reserved pitch                0.064 um, 0.192 um
+first reserved track, x from block origin  0.016 um
+reserved tracks across the block (r22)     1,959 of 5,877
+least share clear of the block's wires     82.7% of the block's height (r22)
+=========================================  ====================================
+
+r22's LEF obstructs all of M7 over the block, reserved tracks included, so a tile router
+that reads it will not route on them.
+Route the tile's buses over the block on the reserved tracks only after the LEF leaves
+them open, or open them in your copy of the LEF.
+
+Power
+-----
+
+The block's power mesh is on M8 (horizontal) and M9 (vertical), and you feed it from the
+tile's bumps through M9.
+The block's sign-off takes ideal supplies at the bump points below, on the M9 straps.
+
+=========================================  ==================================================
+bump plan                                  value
+=========================================  ==================================================
+supplies                                   VDD, VSS
+bump pitch, each rail                      43.2 um in x and in y
+VDD points                                 45, at x = 8.76 um + k x 43.2 um for k = 0 to 8
+VSS points                                 40, at x = 27.76 um + k x 43.2 um for k = 0 to 7
+rows, both rails                           y = 21.6, 64.8, 108.0, 151.2 and 194.4 um
+=========================================  ==================================================
+
+Each row holds both rails in turn, on every fourth strap of each net.
+The specification's limit on static IR drop is 3% of the supply on each rail.
+The drops of the levels add, so the block's own drop and the tile's drop from its supply
+to these bump points share the 3%.
+
+==============  =====================  ================================
+rail            block's own drop       left for the tile at the bumps
+==============  =====================  ================================
+VDD             1.57% (11.0 mV)        1.43%
+VSS             2.67% (18.7 mV)        0.33%
+==============  =====================  ================================
+
+The drops are r22's sign-off, on its workload at TT, where the block draws 216.5 mW.
+Both are worst at the request queue's register file.
+The VSS share left for the tile is small, so feed VSS to this block from bumps with
+little grid between them and the points above.
+The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64, on top of
+the power that their Liberty views give for the workload.
+
+Scan and test modes
+-------------------
+
+================  ===========  ===========  ===========================
+mode              scan_en      test_mode    clocks
+================  ===========  ===========  ===========================
+func              0            0            640 ps and 1,280 ps
+shift             1            1            both 10 ns
+capture           0            1            both 10 ns
+================  ===========  ===========  ===========================
+
+The block has 32 scan chains, ``scan_in[31:0]`` to ``scan_out[31:0]``, each inside one
+clock domain, with shift at 100 MHz.
+Each scan flop passes its inverted state along the chain, from its scan input to its
+inverted output, so the tester's patterns follow each flop's position.
+Clock gates take ``scan_en`` as test enable.
+In test mode the reset pins drive the resets directly, past the synchronisers.
+
+================================  ====================================
+chains on r22                     flops
+================================  ====================================
+31 chains on ``clk``              983 each, 970 in chain 31
+1 chain on ``ctrl_clk``           391, chain 21
+all chains                        30,851
+================================  ====================================
+
+The longest chain shifts in 9.83 us at 100 MHz.
+Which chain holds the ``ctrl_clk`` flops follows from the next run's stitch.
 
 Resets
 ------
@@ -77,7 +285,19 @@ clock must run while its reset pin is low.
 The synchronised reset falls at the second rising edge of the domain's clock after the
 pin falls, the outputs change at the third, and the reset ends two cycles after the pin
 rises.
-Either may be asserted alone, in mid-traffic.
+At power-up assert both pins, run both clocks for at least three ``ctrl_clk`` cycles,
+and release them in either order.
+
+Either reset may be asserted alone, in mid-traffic.
+A core reset alone forgets every posted buffer record and ends every packet in flight
+without a used record.
+After it, the block spends 256 ``clk`` cycles clearing its IOTLB and region entries,
+with ``rx_axis_tready`` low and commands written to CMD waiting, so the stream source
+and firmware simply wait on the handshakes.
+Firmware then enables the queues and writes the IOTLB and region entries again.
+A control reset alone leaves the datapath running, and when it ends every parked packet
+replays and asks again for its translation.
+The *virtio_rx interface*, section Resets, gives what each reset shows at the ports.
 
 Connect the resets of the neighbouring blocks as follows, so no transfer is owed across
 a reset.
@@ -92,88 +312,43 @@ virtqueue fetcher                        ``rst_n``
 used-record sink                         ``rst_n``
 =======================================  =================
 
-A core reset forgets every posted buffer record and ends every packet in flight without
-a used record.
-After ``rst_n`` is released, the block spends 256 ``clk`` cycles clearing its IOTLB and
-region entries.
-In that time ``rx_axis_tready`` stays low and commands written to CMD wait, so the
-stream source and firmware simply wait on the handshakes.
-The stream source then starts with a first beat, and firmware enables the queues, and
-writes the IOTLB and region entries, again.
-A control reset alone leaves the datapath running, and when it ends every parked packet
-replays and asks again for its translation.
-At power-up assert both pins, run both clocks for at least three ``ctrl_clk`` cycles,
-and release them in either order.
-
-Pins and layers
----------------
-
-=======  ==========================================================  =====  =======
-edge     interfaces                                                  pins   layers
-=======  ==========================================================  =====  =======
-west     packet stream                                               315    M4, M6
-north    buffer records, used records                                196    M5
-east     AXI4 write                                                  393    M4, M6
-south    AXI4-Lite, interrupt, clocks, resets, scan and test         185    M5
-=======  ==========================================================  =====  =======
-
-The block routes signals on M1 to M7.
-Every third track of M7, which runs vertically at a 64 nm pitch, is left free inside
-the block for the tile's buses.
-M8 and M9 inside the block carry only its power mesh.
-
-=========================================  ==========================
-M7 reservation                             value
-=========================================  ==========================
-first reserved track, x from block origin  0.016 um, then every 0.192 um
-reserved tracks across the block           1,959 of 5,877 vertical M7 tracks
-=========================================  ==========================
-
-Power
------
-
-The block's power mesh is on M8 (horizontal) and M9 (vertical), and you feed it from the
-tile's bumps through M9.
-Static IR drop inside the block stays under 3% of the supply on each of VDD and VSS.
-The block is one flat level and takes that whole limit, so the tile's grid above it
-adds its own drop on top.
-The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64 on top of the
-power that their Liberty views give for the workload.
-
-=========================================  ==========================
-bump plan                                  value
-=========================================  ==========================
-bump pitch, each rail                      43.2 um in x and in y
-supplies on the bumps                      VDD, VSS
-bump points over the block, on M9          45 VDD on every fourth VDD strap from x 8.76 um and 40 VSS on every fourth VSS strap from x 27.76 um, both in the rows y 21.6 to 194.4 um, so that each row holds both rails in turn
-=========================================  ==========================
-
-Scan and modes
---------------
-
-================  ===========  ===========  ===========================
-mode              scan_en      test_mode    clocks
-================  ===========  ===========  ===========================
-func              0            0            640 ps and 1,280 ps
-shift             1            1            both 10 ns
-capture           0            1            both 10 ns
-================  ===========  ===========  ===========================
-
-The block has 32 scan chains, ``scan_in[31:0]`` to ``scan_out[31:0]``, each inside one
-clock domain, with shift at 100 MHz.
-One chain holds the ``ctrl_clk`` flops and the other 31 share the ``clk`` flops evenly.
-A chain holds about 563 flops (estimate from the planned flop count).
-Clock gates take ``scan_en`` as test enable.
-In test mode the reset pins drive the resets directly, past the synchronisers.
-
 Revision B0
 -----------
 
-B0 is an ECO on the routed A0 database for the updated aging rules.
-It raises hold uncertainty from 5 ps to 10 ps and lowers the data-net transition limit
-from 150 ps to 110 ps.
-The macros, the clock tree, flop placement and the RTL are frozen, at most 3% of
-instances are added, resized or moved, hold buffers take under 7% of cell area, and
-setup WNS stays non-negative.
-The outline, pins, pin layers and the M7 reservation are those of A0, so you can place
-either revision in the same slot.
+B0 is an ECO on A0's routed database for the updated aging rules, made by ``make b0``.
+It raises hold uncertainty to 10 ps and lowers the data-net transition limit to 110 ps,
+and repairs both by adding buffers and resizing cells in place.
+The outline, pins, pin layers, M7 reservation, power grid, clock tree, registers and
+macros are A0's, so you can place either revision in the same slot and swap the views.
+``make b0-equiv`` proves B0's netlist equal to A0's.
+
+=================================  =====================  =====================
+item                               A0                     B0
+=================================  =====================  =====================
+hold uncertainty                   5 ps                   10 ps
+data-net transition limit          150 ps                 110 ps
+clock-net transition limit         90 ps                  90 ps
+views folder                       ``build/virtio_rx/     ``build/virtio_rx/
+                                   views/``               b0_views/``
+SDC in the views                   functional mode        one file a mode, with
+                                                          the B0 rules
+=================================  =====================  =====================
+
+=============================================  =============================================
+B0 on r22                                      figure
+=============================================  =============================================
+instances changed (``make b0-budget``)         310 of 133,203 (0.23%): 148 buffers added,
+                                               161 cells resized, 1 register moved one site
+added buffer area                              8.7 um² (0.04% of cell area)
+worst data transition after the ECO            104.5 ps (``make b0``)
+setup WNS, SS                                  +22.5 ps
+worst hold, FF, 10 ps uncertainty              +6.3 ps
+=============================================  =============================================
+
+The timing rows are B0's sign-off slack check on r22 (``signoff run
+signoff/virtio_rx_b0.toml -j 3 --only slack,electrical,frozen,clocks``), whose electrical
+and frozen checks passed too.
+B0 has had no whole sign-off run on r22.
+The register moved on r22 led the ECO to lock every held cell through its repair from
+commit ``b20862e`` on, so the next run's B0 is expected to move none.
+``make b0-equiv`` and the read-back of B0's views have not yet run on any layout.
