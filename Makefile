@@ -61,7 +61,7 @@ ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl tools/r
 FINAL_INPUTS := $(STAMPS)/route.sha
 VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl
 
-.PHONY: flow floorplan place cts route final views picture check-floorplan timing b0 b0-budget FORCE
+.PHONY: flow floorplan place cts route final views views-b0 picture check-floorplan timing b0 b0-budget FORCE
 
 flow: route
 
@@ -130,23 +130,30 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).def $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.gds $@
 
 # Hand-off views, each corner's timing written in a session of its own
+# $(1) results folder, $(2) flow variant's make command, $(3) final folder, $(4) views folder
+define write_views
+	@mkdir -p $(4)
+	@echo "views: timing views of $(1)/6_final.odb into $(4), without the ports' driving cells"
+	cp $(1)/6_final.odb $(1)/7_views.odb
+	cp $(1)/6_final.spef $(1)/7_views.spef
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/7_views.sdc
+	$(2) ABSTRACT_SOURCE=7_views CORNERS=slow do-generate_abstract
+	$(2) ABSTRACT_SOURCE=7_views CORNERS=fast do-generate_abstract
+	for corner in slow fast; do \
+	  ODB_FILE=$(1)/6_final.odb SPEF_CORNER=$$corner RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    SPEF_FILE=$(4)/$(DESIGN)_$$corner.spef $(OPENROAD_EXE) -exit scripts/write_spef.tcl \
+	    > $(4)/$(DESIGN)_$$corner.spef.log 2>&1 || exit 1; \
+	done
+	cp $(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN)_fast.lib $(1)/$(DESIGN).lef $(4)/
+	cp $(3)/$(DESIGN).gds $(3)/$(DESIGN).v $(4)/
+	for mode in $(MODES); do cp constraints/$$mode.sdc $(4)/$(DESIGN)_$$mode.sdc; done
+	cp $(1)/6_final.sdc $(4)/$(DESIGN).sdc
+endef
+MODES := func shift capture
+
 views: $(BUILD)/views/$(DESIGN).sdc
 $(BUILD)/views/$(DESIGN).sdc: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views.sha
-	@mkdir -p $(BUILD)/views
-	@echo "views: timing views from the final database, without the ports' driving cells"
-	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/7_views.spef
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/7_views.sdc
-	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=slow do-generate_abstract
-	$(ORFS) ABSTRACT_SOURCE=7_views CORNERS=fast do-generate_abstract
-	for corner in slow fast; do \
-	  ODB_FILE=$(RESULTS)/6_final.odb SPEF_CORNER=$$corner RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    SPEF_FILE=$(BUILD)/views/$(DESIGN)_$$corner.spef $(OPENROAD_EXE) -exit scripts/write_spef.tcl \
-	    > $(BUILD)/views/$(DESIGN)_$$corner.spef.log 2>&1 || exit 1; \
-	done
-	cp $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(RESULTS)/$(DESIGN).lef $(BUILD)/views/
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/views/
-	cp $(RESULTS)/6_final.sdc $@
+	$(call write_views,$(RESULTS),$(ORFS),$(BUILD)/final,$(BUILD)/views)
 
 # Revision B0
 # The ECO repairs hold and transition under the B0 rules on the routed A0 database, with the clock tree,
@@ -180,6 +187,13 @@ $(BUILD)/b0/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds $(STAMPS)/b0.sha
 	cp $(B0_RESULTS)/6_final.def $(BUILD)/b0/$(DESIGN).def
 	cp $(B0_RESULTS)/6_final.v $(BUILD)/b0/$(DESIGN).v
 	cp $(B0_RESULTS)/6_final.gds $@
+
+# B0 hand-off views
+# Each mode's SDC is A0's with the B0 aging rules after it.
+views-b0: $(BUILD)/b0_views/$(DESIGN).sdc
+$(BUILD)/b0_views/$(DESIGN).sdc: $(BUILD)/b0/$(DESIGN).gds $(STAMPS)/views.sha
+	$(call write_views,$(B0_RESULTS),$(ORFS_B0),$(BUILD)/b0,$(BUILD)/b0_views)
+	for mode in $(MODES); do cat $(B0_SDC) >> $(BUILD)/b0_views/$(DESIGN)_$$mode.sdc; done
 
 # Hold the B0 changes to their budget against the A0 layout
 b0-budget: $(BUILD)/b0/$(DESIGN).gds
@@ -216,8 +230,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-# The whole run needs about 30 GB on four cores at this size
-SIGNOFF_FULL_CORES ?= 4
+# A whole run took 15 to 22 GB and two and a quarter hours on six threads at this size (r22)
+SIGNOFF_FULL_CORES ?= 6
 OPENROAD ?= openroad
 CHECKS := $(BUILD)/checks
 
@@ -285,27 +299,32 @@ clock-balance: $(BUILD)/views/$(DESIGN).sdc
 	  grep '^clock_balance:' $(CHECKS)/clock_balance_$$corner.log; \
 	done
 
-# Whole sign-off run and the project's own checks
-# Every check runs; the target fails at the end if any of them failed.
+# Whole sign-off runs and the project's own checks
+# Every check runs and the target fails at the end if any of them failed. The two sign-off runs go one after
+# the other, since each takes 15 to 22 GB at six threads.
 OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance
+SIGNOFF_RECORD ?= --record
 signoff: views
-	@echo "signoff: whole run into build/signoff/$(DESIGN)"
+	@echo "signoff: revision A0 into build/signoff/$(DESIGN)"
 	@failed=""; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN) || failed="$$failed sign-off"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RECORD) --out build/signoff/$(DESIGN) \
+	  || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed equiv"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check SLVT_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: revision B0 into build/signoff/$(DESIGN)_b0"; \
-	if $(MAKE) --no-print-directory b0; then \
-	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN)_b0 || failed="$$failed b0-sign-off"; \
+	if $(MAKE) --no-print-directory b0 views-b0; then \
+	  $(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
 	  $(MAKE) --no-print-directory b0-budget || failed="$$failed b0-budget"; \
+	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN)_b0 \
+	    || failed="$$failed b0-sign-off"; \
 	else \
 	  failed="$$failed b0"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	echo "signoff: the command and every own check passed for A0 and B0"
 
 # Continuous integration
 # The function checks need no layout, so they run beside the layout steps, which stop at the first failure.
