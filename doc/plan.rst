@@ -692,8 +692,19 @@ The flow's own fill, report and GDS steps then finish B0.
 ``make b0-budget`` compares the B0 layout with A0's: instances added, removed, resized
 or moved against 3%, the area of added buffers against 7% of the cell area, and no
 register or clock gate moved, resized or removed.
+Each round prints the instances added, resized, moved and removed so far, setup WNS at
+SS, hold WNS at SS and FF with the 10 ps uncertainty, and the worst data transition, and
+the rounds end when one changes nothing.
+``make b0-equiv`` then proves B0's final netlist equal to A0's, register by register and
+with every port compared, the scan and test ports included.
+
 B0's sign-off configuration has A0's limits, the B0 rules in every mode, and a frozen
 table that holds ports, pins, outline, clock tree and logic to A0's layout.
+It states the 10 ps hold uncertainty of ``clk`` and ``ctrl_clk`` as a target of its own,
+so the sdc check fails any mode whose constraints leave the B0 rules out.
+The 110 ps data transition has no key in the configuration.
+It is held through the constraints, since ``constraints/b0_aging.sdc`` sets it in every
+mode and the electrical check reads each mode's limits from its SDC.
 
 Sizing parameter
 ----------------

@@ -30,6 +30,12 @@ model = ["sim/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# B0 hold uncertainty
+# The aging rules raise hold uncertainty to 10 ps in every mode; constraints/b0_aging.sdc sets it.
+[[timing.clock]]
+name = ["clk", "ctrl_clk"]
+uncertainty_ns = [0.010, 0.020]
+
 # Scan ports in functional mode
 # The specification budgets the scan ports only in the test modes. In func they carry no data
 # (scan_en is 0), and the constraints give them the same 30% of the period as in test.
