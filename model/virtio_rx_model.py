@@ -35,6 +35,7 @@ ADDR_REQ_COUNT = 0x011C
 ADDR_CNT_RX_PACKETS = 0x0200
 ADDR_CNT_NO_BUFFER = 0x0204
 ADDR_CNT_MISS_REQUESTS = 0x020C
+ADDR_CNT_MERGED = 0x0210
 ADDR_CNT_DROP_CAP = 0x0214
 COUNTER_ADDRS = {
     0x0200: "rx_packets", 0x0204: "no_buffer", 0x0208: "written",
@@ -140,7 +141,7 @@ class Model:
             parked = self.parked
             self.parked = []
             for context in parked:
-                self.lookup(context)
+                self.lookup(context, replay=True)
 
     # Queue helpers
     def queue_counts(self, queue):
@@ -221,7 +222,7 @@ class Model:
         key = (self.queue_device(queue), buffer.iova >> 12)
         self.lookup(Context(queue, buffer, length, seed, key))
 
-    def lookup(self, context):
+    def lookup(self, context, replay=False):
         dev = context.key[0]
         addr, outcome = self.host_address(dev, context.buffer.iova)
         if outcome == "hit":
@@ -229,15 +230,16 @@ class Model:
         elif outcome == "no_region":
             self.retire(context.buffer, 4)
         else:
-            self.miss(context)
+            self.miss(context, replay)
 
-    def miss(self, context):
+    # A replay still counts as parked, so it is never dropped at the cap or the budget
+    def miss(self, context, replay=False):
         parked_on_queue = sum(1 for c in self.parked if c.queue == context.queue)
         parked_blocks = sum(c.blocks for c in self.parked)
-        if parked_on_queue >= self.park_cap:
+        if not replay and parked_on_queue >= self.park_cap:
             self.drop(context, 5)
             return
-        if parked_blocks + context.blocks > PARK_BLOCK_LIMIT:
+        if not replay and parked_blocks + context.blocks > PARK_BLOCK_LIMIT:
             self.drop(context, 6)
             return
         if context.key in self.flags:
@@ -294,7 +296,7 @@ class Model:
             waiting = [c for c in self.parked if c.key == key]
             self.parked = [c for c in self.parked if c.key != key]
             for context in waiting:
-                self.lookup(context)
+                self.lookup(context, replay=True)
         elif opcode == OP_FAULT:
             self.flags.discard(key)
             waiting = [c for c in self.parked if c.key == key]

@@ -560,7 +560,58 @@ def park_wrap_case():
     case.save()
 
 
+def park_cap_lower_case():
+    case = Case("park_cap_lower")
+    setup_devices(case, [0])
+    case.queue(0, 0)
+    case.queue(1, 0)
+    key = iova_of(0, 50)
+    other = iova_of(0, 51)
+
+    # Park three packets of queue 0 on one key
+    for index in range(3):
+        case.record(key + 0x400 * index, 1024, 10 + index, 0)
+    case.wait_records()
+    for length in (64, 96, 128):
+        case.packet(0, length)
+    case.wait_parked()
+    case.wait_requests()
+    case.read(vm.ADDR_CTX_STATUS, 0xFF00)
+    case.read(vm.ADDR_CNT_MERGED)
+
+    # Lower the cap below the three parked and replay them with no fill
+    case.write(vm.ADDR_PARK_CAP, 1)
+    case.read(vm.ADDR_PARK_CAP, 0x3F)
+    case.take_request()
+    case.key_command(vm.OP_RESOLVE, 0, key)
+    case.wait_requests()
+    case.step(STEP_DELAY, 200)
+    case.read(vm.ADDR_CTX_STATUS, 0xFF00)
+    case.read(vm.ADDR_CNT_DROP_CAP)
+    case.read(vm.ADDR_CNT_MISS_REQUESTS)
+    case.read(vm.ADDR_CNT_MERGED)
+
+    # A new miss of the queue is dropped at the lowered cap
+    case.record(other, 1024, 20, 0)
+    case.record(key + 0xC00, 1024, 30, 1)
+    case.wait_records()
+    case.packet(0, 64)
+    case.packet(1, 64)
+    case.wait_used()
+    case.read(vm.ADDR_CNT_DROP_CAP)
+
+    # Serve the key and see every replay written
+    case.take_request()
+    map_page(case, 0, key)
+    case.key_command(vm.OP_RESOLVE, 0, key)
+    case.wait_used()
+    case.write(vm.ADDR_PARK_CAP, 8)
+    case.finish()
+    case.save()
+
+
 if __name__ == "__main__":
     records_case()
     drops_case()
     park_wrap_case()
+    park_cap_lower_case()
