@@ -144,7 +144,14 @@ define write_views
 	    SPEF_FILE=$(4)/$(DESIGN)_$$corner.spef $(OPENROAD_EXE) -exit scripts/write_spef.tcl \
 	    > $(4)/$(DESIGN)_$$corner.spef.log 2>&1 || exit 1; \
 	done
-	cp $(1)/$(DESIGN)_slow.lib $(1)/$(DESIGN)_fast.lib $(1)/$(DESIGN).lef $(4)/
+	@echo "views: LEF with M7 open over the reserved tracks, Liberty with the SDC's derates on clock-to-output arcs"
+	$(PYTHON) scripts/lef_open_tracks.py $(1)/$(DESIGN).lef --def $(3)/$(DESIGN).def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --lef-library $(CELL_LEFS) $(MACRO_LEFS) \
+	  -o $(4)/$(DESIGN).lef
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/liberty_derate.py $(1)/$(DESIGN)_$$corner.lib --sdc $(1)/7_views.sdc \
+	    -o $(4)/$(DESIGN)_$$corner.lib || exit 1; \
+	done
 	cp $(3)/$(DESIGN).gds $(3)/$(DESIGN).v $(4)/
 	for mode in $(MODES); do cp constraints/$$mode.sdc $(4)/$(DESIGN)_$$mode.sdc; done
 	cp $(1)/6_final.sdc $(4)/$(DESIGN).sdc
@@ -194,6 +201,15 @@ views-b0: $(BUILD)/b0_views/$(DESIGN).sdc
 $(BUILD)/b0_views/$(DESIGN).sdc: $(BUILD)/b0/$(DESIGN).gds $(STAMPS)/views.sha
 	$(call write_views,$(B0_RESULTS),$(ORFS_B0),$(BUILD)/b0,$(BUILD)/b0_views)
 	for mode in $(MODES); do cat $(B0_SDC) >> $(BUILD)/b0_views/$(DESIGN)_$$mode.sdc; done
+
+# Read the hand-off views back against the final layout
+.PHONY: check-views check-views-b0
+check-views: $(BUILD)/views/$(DESIGN).sdc
+	$(PYTHON) scripts/check_views.py $(BUILD)/views --def $(BUILD)/final/$(DESIGN).def \
+	  --work $(CHECKS)/views --threads 4 --openroad $(OPENROAD)
+check-views-b0: $(BUILD)/b0_views/$(DESIGN).sdc
+	$(PYTHON) scripts/check_views.py $(BUILD)/b0_views --def $(BUILD)/b0/$(DESIGN).def \
+	  --work $(CHECKS)/b0_views --threads 4 --openroad $(OPENROAD)
 
 # Hold the B0 changes to their budget against the A0 layout
 b0-budget: $(BUILD)/b0/$(DESIGN).gds
