@@ -113,9 +113,25 @@ set channel 12.0
 set mouth_depth 12.0
 set ::mouth_reach 6.0
 
+# Pair each staging slice's two halves across one channel
+# A slice's half select then takes both its inputs from one channel, and the slice's write data ends at one
+# pair. With the halves four macros apart (r22, r23), the read data registers of the west half were placed east
+# of the row, and their read wires ran along the row's south edge and over it on M6, where the global route
+# overflowed.
+set staging_pairs [lrepeat 8 ""]
+foreach name $staging {
+  if {![regexp {g_half\\?\[(\d)\\?\]\.g_slice\\?\[(\d)\\?\]} $name -> half slice]} {
+    error "macro_place: no half and slice in $name"
+  }
+  lset staging_pairs [expr {2 * $slice + $half}] $name
+}
+if {[lsearch $staging_pairs ""] >= 0} {
+  error "macro_place: staging slices not found by half and slice"
+}
+
 # Place the staging pairs along the south row
 set south_y [expr {$::core_y + 4.0 * $scale_y}]
-place_pairs $staging [expr {$core_x + 24.0 * $scale_x}] [expr {$core_x + 212.0 * $scale_x}] \
+place_pairs $staging_pairs [expr {$core_x + 24.0 * $scale_x}] [expr {$core_x + 212.0 * $scale_x}] \
   $south_y $channel north $mouth_depth
 
 # Keep logic out of the strip under the staging row
@@ -124,7 +140,7 @@ place_pairs $staging [expr {$core_x + 24.0 * $scale_x}] [expr {$core_x + 212.0 *
 set staging_low 1e9
 set staging_west 1e9
 set staging_east 0
-foreach name $staging {
+foreach name $staging_pairs {
   set box [[$::block findInst $name] getBBox]
   set staging_low [expr {min($staging_low, [$box yMin] / double($::dbu))}]
   set staging_west [expr {min($staging_west, [$box xMin] / double($::dbu))}]

@@ -15,14 +15,6 @@ proc track_list {layer axis} {
   return [$grid getGridY]
 }
 
-proc nearest_track {tracks value} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set origin [lindex $tracks 0]
-  set pitch [expr {[lindex $tracks 1] - $origin}]
-  set index [expr {int(round(($value * $dbu - $origin) / double($pitch)))}]
-  return [expr {($origin + $index * $pitch) / double($dbu)}]
-}
-
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -50,6 +42,53 @@ proc ordered_ports {patterns} {
   return $ordered
 }
 
+# Place one port on the track nearest a point along an edge, or on the next track with its neighbours free
+# Tracks within ::pin_track_spacing tracks of a placed pin on the same edge and layer are taken.
+set ::pin_track_spacing 2
+set ::taken [dict create]
+proc place_on_edge {port edge along layer} {
+  set axis [expr {$edge in {west east} ? "y" : "x"}]
+  set tracks [track_list $layer $axis]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set index [expr {int(round(($along * $dbu - $origin) / double($pitch)))}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set free 1
+    for {set near -$::pin_track_spacing} {$near <= $::pin_track_spacing} {incr near} {
+      if {[dict exists $::taken "$edge $layer [expr {$index + $step + $near}]"]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+  }
+  if {!$free} {
+    error "pins: no free $layer track near $along um on the $edge edge for $port"
+  }
+  incr index $step
+  dict set ::taken "$edge $layer $index" $port
+  set value [expr {($origin + $index * $pitch) / double($dbu)}]
+  switch $edge {
+    west {
+      set location [list 0 $value]
+    }
+    east {
+      set location [list $::die_w $value]
+    }
+    south {
+      set location [list $value 0]
+    }
+    north {
+      set location [list $value $::die_h]
+    }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+  dict set ::placed $port $edge
+}
+
 # Spread ports evenly between two points of an edge, alternating over the given layers
 proc place_group {ports edge from to layers} {
   set count [llength $ports]
@@ -60,23 +99,7 @@ proc place_group {ports edge from to layers} {
   set index 0
   foreach port $ports {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [expr {$from + ($index + 0.5) * $step}]
-    switch $edge {
-      west {
-        set location [list 0 [nearest_track [track_list $layer y] $along]]
-      }
-      east {
-        set location [list $::die_w [nearest_track [track_list $layer y] $along]]
-      }
-      south {
-        set location [list [nearest_track [track_list $layer x] $along] 0]
-      }
-      north {
-        set location [list [nearest_track [track_list $layer x] $along] $::die_h]
-      }
-    }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    dict set ::placed $port $edge
+    place_on_edge $port $edge [expr {$from + ($index + 0.5) * $step}] $layer
     incr index
   }
   puts [format "pins: %3d on %-5s %7.2f to %7.2f um on %s" $count $edge $from $to $layers]
@@ -146,9 +169,20 @@ place_group $stream west $stream_from [expr {$stream_from + 0.28 * [llength $str
 place_group [ordered_ports {buf_valid buf_ready buf_data*}] north [expr {0.06 * $::die_w}] [expr {0.36 * $::die_w}] {M5}
 place_group [ordered_ports {used_valid used_ready used_data*}] north [expr {0.40 * $::die_w}] [expr {0.62 * $::die_w}] {M5}
 
-# Place scan, clocks, resets, control and interrupt on the south edge
-place_group [ordered_ports {scan_in*}] south [expr {0.04 * $::die_w}] [expr {0.26 * $::die_w}] {M5}
-place_group [ordered_ports {scan_out*}] south [expr {0.28 * $::die_w}] [expr {0.50 * $::die_w}] {M5}
+# Place each scan chain's pins on the south edge under its own strip
+# The stitcher cuts the flops into as many strips by x as there are chains, west to east, and each chain starts
+# and ends at its strip's south end: scan_in at a quarter of the strip and scan_out at three quarters. Run r22 had
+# all 64 pins under the west half of the staging row, so chains of the east ran up to 270 um along the 4 um strip
+# below the macros and over them on M6, where most of its 121 tracks over capacity at global routing lay.
+set chains [llength [ports_matching {scan_in*}]]
+set strip [expr {($::die_w - 8.0) / $chains}]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  place_on_edge "scan_in\[$chain\]" south [expr {4.0 + ($chain + 0.25) * $strip}] M5
+  place_on_edge "scan_out\[$chain\]" south [expr {4.0 + ($chain + 0.75) * $strip}] M5
+}
+puts [format "pins: %3d scan pins on south, one pair every %.2f um" [expr {2 * $chains}] $strip]
+
+# Place clocks, resets, test controls, control and interrupt on the south edge, clear of the scan pins
 place_group [ordered_ports {scan_en test_mode rst_n clk ctrl_clk ctrl_rst_n}] south \
   [expr {0.52 * $::die_w}] [expr {0.60 * $::die_w}] {M5}
 place_group [ordered_ports {csr_awvalid csr_awready csr_awaddr* csr_wvalid csr_wready csr_wdata* csr_wstrb* \
