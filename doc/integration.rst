@@ -55,42 +55,64 @@ The shift and capture modes are in ``constraints/shift.sdc`` and ``constraints/c
 Read-back of the views
 ~~~~~~~~~~~~~~~~~~~~~~
 
+``make views`` writes the LEF and the Liberty views from the flow's abstract in two steps.
+``scripts/lef_open_tracks.py`` opens M7 over the reserved tracks, as Pins and layers
+describes.
+``scripts/liberty_derate.py`` gives the clock-to-output arcs the on-chip variation derates of
+the block's own SDC, early 0.95 and late 1.05, which the abstract leaves out of them.
+The setup and hold arcs carry the derates as the abstract writes them.
+
 ``scripts/check_views.py`` reads a views folder back against the final DEF of the same
-layout.
+layout, and ``make check-views`` and ``make check-views-b0`` run it on A0's and B0's views.
 It compares the LEF's size, pins and obstructions with the DEF, and times a few ports
 through each Liberty view against the block's own timing from the netlist, the corner's
 SPEF and the SDC, with a tolerance of 5 ps.
-It ran on r22's A0 views (``python3 scripts/check_views.py build/r22/views --def
-build/r22/final/virtio_rx.def --work DIR --threads 4``) and failed on the LEF and both
-Liberty views.
 
-============  =======  ==================================================================
-view          result   finding on r22
-============  =======  ==================================================================
-GDS           pass     structure ``virtio_rx`` present
-netlist       pass     133,203 instances link at both corners
-SDC           pass     read at both corners
-SPEF          pass     every driver with a load annotated; 381 unloaded outputs have no wire
-LEF           fail     size, 1,091 pins, layers and edges match; M7 obstructed over the whole
-                       block, reserved tracks included
-Liberty       fail     setup and hold arcs within 3 ps but one (rx_axis_tvalid hold, 5.9 ps
-                       pessimistic at SS); clock-to-output 12 to 31 ps off at each corner
-============  =======  ==================================================================
+r22's views were written before the two steps, and the read-back failed on their LEF and
+both Liberty views.
+The two steps were then run on a copy of those views, with the scripts of commit
+``21b2216``, and the read-back was run again on the copy (``python3 scripts/check_views.py
+DIR --def build/r22/final/virtio_rx.def --work DIR --threads 4``).
 
-The clock-to-output arcs of r22's Liberty views carry no on-chip variation derate,
-while their setup and hold arcs do.
-At SS the views give the outputs 26 to 31 ps too early for setup and 18 to 29 ps too late
-for hold, so a tile timed with them reads both checks optimistic.
-Until the views carry the derate, give the block's cell the derate of its own sign-off
-on cell delays only, which leaves the setup and hold arcs as they are::
+============  ==========================================  ==========================================
+view          r22 as written                              r22 with the two steps
+============  ==========================================  ==========================================
+GDS           pass                                        pass
+netlist       pass, 133,203 instances                     pass, 133,203 instances
+SDC           pass                                        pass
+SPEF          pass, 381 unloaded outputs have no wire     pass, 381 unloaded outputs have no wire
+LEF           fail, M7 obstructed over the whole block    pass, each reserved track at least 86.8%
+                                                          open
+Liberty, FF   fail, clock-to-output 12 to 17 ps off       pass, every figure within 2.9 ps
+Liberty, SS   fail, clock-to-output 18 to 31 ps off,      fail, clock-to-output within 0.6 ps but
+              ``rx_axis_tvalid`` hold 5.9 ps off          ``dma_wdata[255]`` early (5.3 ps),
+                                                          ``rx_axis_tvalid`` hold 5.9 ps off
+============  ==========================================  ==========================================
 
-   set_timing_derate -cell_delay -early 0.95 [get_lib_cells */virtio_rx]
-   set_timing_derate -cell_delay -late 1.05 [get_lib_cells */virtio_rx]
+The SS view still fails on two figures, and both are pessimistic for the tile.
+The view asks 5.9 ps more hold at ``rx_axis_tvalid`` than the block, and gives
+``dma_wdata[255]`` its early output 5.3 ps before the block does (442.3 ps against 447.7 ps).
+The second miss is in the abstract's early arc itself and not in the derate.
+Timed without derates the block gives that output at 471.3 ps early, against 465.6 ps in
+the view before the derate step, while its late time and the other outputs' times agree
+within 0.6 ps.
+Only six ports were read back, so other ports may hold misses of the same kind.
+The read-back has not yet run on B0's views, nor on any views that ``make views`` wrote
+with the two steps in it.
 
-With these lines the three outputs checked read within 5.4 ps of the block's timing at
-SS, in a run of the script's timer step by hand with the two lines added.
-The fast corner was not read back with them.
-The LEF's finding is under Pins and layers.
+The Liberty views hold the block's derates, so leave the block's cell out of your tile's
+derates, or its clock-to-output arcs are derated twice::
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */virtio_rx]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */virtio_rx]
+
+With a global derate of 0.95 and 1.05 on the tile's side, ``dma_awvalid`` reads 595.0 ps
+late and 458.9 ps early at SS without these lines, and 566.6 ps and 483.1 ps with them, as
+with no tile derate.
+Neither changes the setup and hold arcs, since a derate of cell delays leaves timing
+checks alone.
+These figures come from the script's timer step on the copy above, run by hand with the
+tile derates added to its wrapper constraints.
 
 Clocks
 ------
@@ -194,8 +216,19 @@ On r22 the 64 scan pins stood in two groups under the west half of the south edg
 
 The block routes signals on M1 to M7, and M8 and M9 inside it carry only its power mesh.
 Every third vertical M7 track is reserved for the tile's buses.
-The block's own wires keep off those tracks, which are broken only where the supply
-stacks from M6 to M9 land on M7.
+The block's own wires keep off those tracks, which are broken where the supply stacks
+from M6 to M9 land on M7 and under the M7 straps of the request queue's register file grid.
+
+The LEF obstructs M7 in strips between the reserved tracks and leaves each reserved track
+open, with M7's wire width and spacing to either side of it, so that a tile wire on the
+track is legal next to the strips.
+The strips are written with M7's wire width as their design-rule width.
+The kit's technology LEF takes an obstruction's own width for spacing, so without it a
+strip would call for the wide-metal spacing of 0.072 um and close the track beside it.
+Where the block has M7 metal within spacing of a reserved track, the LEF obstructs that
+metal at its true size as well.
+This metal is the supply stacks, the register file grid's M7 straps, and the block's wires
+and vias near the stacks.
 
 =========================================  ====================================
 M7 reservation                             value
@@ -203,13 +236,27 @@ M7 reservation                             value
 track pitch, reserved pitch                0.064 um, 0.192 um
 first reserved track, x from block origin  0.016 um
 reserved tracks across the block (r22)     1,959 of 5,877
-least share clear of the block's wires     82.7% of the block's height (r22)
+least share under the flow's blockages     82.7% of the block's height (r22)
+M7 width, spacing, wide spacing            0.032 um, 0.032 um, 0.072 um
+open width of a reserved track in the LEF  0.096 um, strips 0.096 um wide
+reserved tracks clear over the whole       1,605 of 1,959 (r22)
+height, with spacing
+least share of a track clear, with         84.3% of the block's height (r22)
+spacing
+block shapes obstructed at true size       1,912 (r22)
 =========================================  ====================================
 
-r22's LEF obstructs all of M7 over the block, reserved tracks included, so a tile router
-that reads it will not route on them.
-Route the tile's buses over the block on the reserved tracks only after the LEF leaves
-them open, or open them in your copy of the LEF.
+The r22 figures are those that ``scripts/lef_open_tracks.py`` printed on r22's LEF and
+final DEF (commit ``21b2216``).
+The flow blocks each reserved track for the block's router over at least 82.7% of the
+height, and the block's metal leaves more of it clear.
+The script's measure of a track's clear share keeps the block's metal at its spacing, so it
+reads lower than the read-back, which counts only metal on the track (86.8%).
+A bus that crosses the block on M7 can use the 1,605 clear tracks.
+The other 354 are broken at the stacks and the register file's straps, and M8 above them
+is obstructed, so a bus cannot cross the block on them.
+The strips' design-rule width has not been tried with a tile router, so see on the tile's
+first route that its buses take the reserved tracks beside the strips.
 
 Power
 -----

@@ -208,6 +208,7 @@ def main():
             elif group["name"] == "bundle":
                 raise Unparsed(f"{args.liberty}: bundle groups are not taken")
         for pin in pins:
+            name = pin["arguments"][0].strip('"')
             arcs = {}
             for timing in pin["children"]:
                 if timing["name"] != "timing" or attribute(timing, "timing_type") not in EDGE_TYPES:
@@ -216,7 +217,7 @@ def main():
                 unknown += [child["name"] for child in timing["children"]
                             if child["name"] not in DELAY_TABLES + KEPT_TABLES]
                 if unknown:
-                    raise Unparsed(f"{args.liberty}: pin {pin['arguments']}: edge arc with {', '.join(unknown)}")
+                    raise Unparsed(f"{args.liberty}: pin {name}: edge arc with {', '.join(unknown)}")
                 side = "early" if attribute(timing, "sdf_cond") is not None else "late"
                 key = (attribute(timing, "related_pin"), attribute(timing, "timing_type"))
                 arcs.setdefault(key, []).append(side)
@@ -228,7 +229,7 @@ def main():
                 counts[side] += 1
             for (related, kind), sides in arcs.items():
                 if sorted(sides) != ["early", "late"]:
-                    raise Unparsed(f"{args.liberty}: pin {pin['arguments'][0]} {kind} from {related} has "
+                    raise Unparsed(f"{args.liberty}: pin {name} {kind} from {related} has "
                                    f"{', '.join(sides)} groups, not one early and one late")
             counts["pins"] += bool(arcs)
         if not edits:
