@@ -59,7 +59,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.sha flow/cts.tcl flow/cts_post.tcl scripts/clock_report.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl tools/route_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route.sha
-VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl
+VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl scripts/lef_open_tracks.py scripts/liberty_derate.py
 
 .PHONY: flow floorplan place cts route final views views-b0 picture check-floorplan timing b0 b0-budget FORCE
 
@@ -318,7 +318,7 @@ clock-balance: $(BUILD)/views/$(DESIGN).sdc
 # Whole sign-off runs and the project's own checks
 # Every check runs and the target fails at the end if any of them failed. The two sign-off runs go one after
 # the other, since each takes 15 to 22 GB at six threads.
-OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance
+OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance check-views
 SIGNOFF_RECORD ?= --record
 signoff: views
 	@echo "signoff: revision A0 into build/signoff/$(DESIGN)"
@@ -334,6 +334,7 @@ signoff: views
 	if $(MAKE) --no-print-directory b0 views-b0; then \
 	  $(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
 	  $(MAKE) --no-print-directory b0-budget || failed="$$failed b0-budget"; \
+	  $(MAKE) --no-print-directory check-views-b0 || failed="$$failed check-views-b0"; \
 	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) --out build/signoff/$(DESIGN)_b0 \
 	    || failed="$$failed b0-sign-off"; \
 	else \

@@ -252,3 +252,33 @@ A run that decided something has a record in this folder.
      - 0
      - 21,232
      - :doc:`r21_r22_register_file_grid`
+   * - r23
+     - as r22, scan pins under their chains
+     - final GDS, route report
+     - +13.1
+     - 0
+     - +11.7
+     - 94
+     - 0
+     - 21,188
+     - :doc:`r23_r25_staging_pairs_and_scan_pins`
+   * - r24
+     - as r23, staging pairs by slice, every staging register held in its channel
+     - global route, stopped
+     -
+     -
+     -
+     - 7,449
+     -
+     -
+     - :doc:`r23_r25_staging_pairs_and_scan_pins`
+   * - r25
+     - as r23, staging pairs by slice
+     - final GDS, route report
+     - +19.2
+     - 0
+     - +11.2
+     - 13
+     - 0
+     - 21,242
+     - :doc:`r23_r25_staging_pairs_and_scan_pins`
