@@ -83,7 +83,7 @@ Run times
 ``.ci/run`` was run once on a clean clone of commit ``fdbd0c2``, with an empty ``HOME``, in a
 build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, sign-off checks on 8 cores), while
 a whole sign-off run on four cores loaded the machine. It passed every step in 42 minutes. The
-clone had no ``../shared/lock`` beside it, so the lock check was not applicable there.
+clone had no locked limits beside it, so the lock check was not applicable there.
 
 =====================  ========  ============================================================
 Step                   Time      Result
