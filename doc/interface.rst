@@ -461,6 +461,9 @@ Buffer records
 
 A record is taken into an input register and stored in its queue's next free slot.
 A queue has four slots, and a slot is free again when its buffer is retired.
+After a take, ``buf_ready`` is low for one cycle and is high again in the second cycle
+when the taken record's queue had a free slot, so the port takes one record every second
+cycle while the queues have room.
 A record for a queue that holds four records waits in the input register, and
 ``buf_ready`` stays low for every queue until a slot of that queue frees.
 The fetcher should therefore keep at most four records outstanding per queue.
