@@ -462,6 +462,11 @@ Floorplan
 The 256x128 macros keep the orientations R0, MY, MX and R180, which keep their pins on a
 vertical edge.
 They are placed in facing pairs with a 12 um channel between their pin edges.
+Each staging pair holds the half-0 and half-1 macros of one slice, slices 0 to 3 from west to
+east, so each slice's half select takes both its inputs from one channel and no slice's read or
+write data passes another slice's macros.
+With the halves paired apart, the global route overflowed along the staging row
+(*r23 to r25: staging pairs by slice, and scan pins under their chains*).
 Their obstructions end at M4, so M5 to M7 route over them.
 Every macro keeps a 2 um halo, and the channel mouths carry soft placement blockages.
 
@@ -522,6 +527,13 @@ The write data, strobe, valid, ready and last pins stand in one band of the east
 centre, the address channel below it and the response channel above it.
 The stream's data, keep and control pins stand in the same kind of band on the west edge
 (about 88 um), with ``rx_axis_tvalid`` and ``rx_axis_tready`` at its centre.
+On the south edge each scan chain's two pins stand under its own strip of the die: the edge is
+cut into 32 equal strips, and chain i's ``scan_in`` stands at a quarter of strip i and its
+``scan_out`` at three quarters, since each chain starts and ends at the south end of its strip
+of flops.
+The clock, reset, test and AXI4-Lite pins keep their spans of the edge and step past the
+tracks next to a scan pin (*r23 to r25: staging pairs by slice, and scan pins under their
+chains*).
 On the west edge the valid pin decides the loading of every register of its band, and
 those registers take their pins straight, so the band's length sets both the reach of the
 valid and the port wires (*r09 to r17: pin bands and gate clocks*).
