@@ -8,9 +8,9 @@ Each round routes its changes and extracts again, and the rounds end when one ch
 The data transition is repaired to 104.5 ps, 5% under the limit, because sign-off's extraction
 read transitions a few percent above the router's on r16.
 
-The rounds below are those of the clean ``make signoff`` of commit ``f2764eb``, whose A0 layout
-is r25's byte for byte (the same final netlist). The figures are the ``b0_eco: round`` lines of
-``build/virtio_rx/b0/eco.log``: setup WNS at the slow corner, hold WNS at the slow and fast
+The rounds below were run by ``make b0 BUILD=build/r25`` on r25, whose final A0 netlist equals
+that of the clean ``make signoff`` of commit ``f2764eb`` byte for byte. The figures are the
+``b0_eco: round`` lines of ``build/r25/b0/eco.log``: setup WNS at the slow corner, hold WNS at the slow and fast
 corners with the 10 ps uncertainty, and the worst transition on a data pin. Counts are of logic
 instances against A0 (tap, fill and decap cells are not counted).
 
