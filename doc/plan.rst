@@ -14,7 +14,10 @@ A miss parks the packet and queues a request for firmware, and later misses to t
 page merge onto it.
 
 The block is one flat level built in ASAP7 at 1.5625 GHz (640 ps) at the SS corner
-(0.63 V, 100 C), with about 80,000 placed instances (estimate) and 22 SRAM macros.
+(0.63 V, 100 C), with 22 SRAM macros.
+The requirements estimated about 80,000 placed instances.
+Measured at 32 contexts, the layout of r22 holds 133,203 cells and macros and 15,659 taps (section
+Sizing parameter).
 It has no hardened level inside it, so it is timed flat in one run, and timing across a
 hierarchy of levels does not apply.
 The behaviour at the ports and registers is given in the *virtio_rx interface*, and
@@ -680,19 +683,18 @@ proved equivalent to A0's netlist, in the same outline and pins, with setup WNS 
 negative.
 
 =================================  ==========================================================
-B0 rule                            budget at the planned size (estimate)
+B0 rule                            budget at the planned size
 =================================  ==========================================================
-at most 3% of instances changed    3% of 80,000 = 2,400 instances added, resized or moved
-hold buffers under 7% of           7% of 11,000 um² = 770 um², about 10,560 BUFx2 (0.0729 um²)
-cell area
+at most 3% of instances changed    3% of 132,374 = 3,971 instances added, resized or moved
+hold buffers under 7% of           7% of 21,242 um² = 1,487 um², about 20,400 BUFx2
+cell area                          (0.0729 um²)
 =================================  ==========================================================
 
+The instance count is that of ``make b0-budget`` on r25's A0 layout (logic cells and macros,
+taps apart), and the cell area that of the same layout.
 The instance limit binds first.
-Even if every change were a BUFx2 hold buffer, 2,400 buffers would take 175 um², 1.6% of
+Even if every change were a BUFx2 hold buffer, 3,971 buffers would take 290 um², 1.4% of
 the cell area.
-The first routed A0 database is measured against the B0 rules before RTL freeze to
-choose A0's margins, and both budgets are recomputed then from the measured instance
-count and cell area.
 
 ``make b0`` runs the ECO on A0's final database.
 It reads both corners and each mode's constraints followed by the B0 rules, holds every
@@ -729,18 +731,76 @@ The first synthesis of the complete RTL, at 48, gave 146,808 cells (*r01: trial 
 at full size*).
 The sign-off run fits about 110,000 synthesised cells on this machine, so the
 datapath and the translation unit were reworked for size with no change of function, and
-the context count came down.
-32 is the smallest size that keeps 16 contexts parked and 16 in flight for back-to-back
-64-byte packets.
-Such packets arrive every two cycles, and a context lives about 16 cycles from its first
-beat to its last W beat.
+the context count came down to 32.
+
+The count was then measured on the frozen RTL from 16 to 32, by synthesis and by two bench
+runs at each setting (*Sizing: context count and the instances that the flow adds*).
+The workload must reach 990 beats per 1,000 cycles.
+The sizing run parks 16 contexts and streams back-to-back 64-byte packets, which must
+move one beat per cycle.
+
+=============  ======  ===============  ========  ===============  ==========
+NUM_CONTEXTS   cells   cell area (um²)  workload  64 B, 16 parked  holds both
+=============  ======  ===============  ========  ===============  ==========
+16             86,813  14,239.1         0         0                no
+20             88,936  14,673.4         989       334              no
+24             91,046  15,067.2         992       680              no
+28             92,463  15,440.7         1,000     1,000            yes
+32             94,481  15,838.4         1,000     1,000            yes
+=============  ======  ===============  ========  ===============  ==========
+
+Rates are in beats per 1,000 cycles, and the cell area leaves out the macros.
+A 64-byte packet that hits holds its context for about 24 cycles, from its first beat
+until it is freed after its last W beat.
+Such packets arrive every two cycles, so 12 contexts are in flight, and with 16 parked the
+engine needs 28.
+The workload mixes longer packets, which need fewer contexts per beat, so it already passes
+at 24.
+
+28 is the smallest setting that holds both figures, and 32 leaves four contexts spare.
+The block stays at 32 for this release because its layout and sign-off are closed at that
+size.
+Moving to 28 would save 2,018 synthesized cells (2.1%) and is left for after the release.
 
 =================  ======================================================================
 value              reason
 =================  ======================================================================
 16 to 56           accepted range
-32                 chosen, the smallest size with 16 parked and 16 in flight at 64 bytes
+28                 smallest size that moves one beat per cycle at 64 bytes with 16 parked
+32                 built with four contexts spare, closed in layout and sign-off
 =================  ======================================================================
+
+Planned size
+~~~~~~~~~~~~
+
+The planned size is the one measured at 32 on r22, in place of the estimate of about
+80,000 placed instances.
+The flow adds 38,722 instances to the synthesized netlist, net of the synthesized cells
+that it takes out.
+Taps are counted apart, and fill and decap are not counted.
+
+======================================  ========  ==============================================
+item                                    count     added by
+======================================  ========  ==============================================
+synthesized cells                       94,481    synthesis
+timing and slew buffers                 23,910    placement, ``repair_design``, ``repair_timing``
+hold buffers                            13,377    ``repair_timing`` after the tree and the routes
+clock tree buffers                      1,294     the tree, SRAM clock pins, clock balance
+remapped gates                          1,187     ``repair_timing``
+port buffers                            857       ``buffer_ports``
+tie cells                               301       ``repair_tie_fanout``
+useful-skew delay cells                 159       clock gates and port registers
+scan output buffers                     31        scan stitching
+synthesized cells taken out             -2,394    removed buffers, inverters and rebuilt gates
+cells and macros                        133,203
+taps                                    15,659    tap and end-cap rows
+placed instances, taps included         148,862
+======================================  ========  ==============================================
+
+The final layout also holds 68,398 fill and 112,818 decap cells.
+The 30,851 scan flops replace synthesized flops and add no instance.
+At 28 the synthesized count is 2,018 lower, and the flow's share there has not been
+measured.
 
 Protocol models
 ---------------
