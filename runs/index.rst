@@ -282,3 +282,7 @@ A run that decided something has a record in this folder.
      - 0
      - 21,242
      - :doc:`r23_r25_staging_pairs_and_scan_pins`
+
+The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
+of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are
+recorded in :doc:`b0_eco_rounds`.
