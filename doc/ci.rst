@@ -25,13 +25,17 @@ Step                   What passes
 ``equiv``              the routed netlist proved equal to the RTL
 =====================  ============================================================================
 
-``make signoff`` builds the block to GDS and its timing views, runs the whole sign-off command
-into ``build/signoff/virtio_rx``, proves the final netlist equal to the RTL and runs the
-project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``xprop``, ``b0-impact``
-and ``clock-balance``). It then builds revision B0 by its ECO (``make b0``), runs the sign-off
-command on ``signoff/virtio_rx_b0.toml`` into ``build/signoff/virtio_rx_b0`` and holds the ECO to
-its budget (``make b0-budget``). It runs every check and fails at the end if any failed. It runs
-outside CI.
+``make signoff`` builds the block to GDS and its hand-off views, runs the whole sign-off command
+into ``build/signoff/virtio_rx`` with ``--record``, proves the final netlist equal to the RTL and
+runs the project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``xprop``,
+``b0-impact``, ``clock-balance`` and ``check-views``). It then builds revision B0 by its ECO
+(``make b0``) and B0's views, proves B0's netlist equal to A0's (``make b0-equiv``), holds the ECO
+to its budget (``make b0-budget``), reads B0's views back (``make check-views-b0``) and runs the
+sign-off command on ``signoff/virtio_rx_b0.toml`` into ``build/signoff/virtio_rx_b0``. The two
+sign-off runs go one after the other, on six threads each, since each takes 15 to 22 GB. It runs
+every check and fails at the end if any failed. It runs outside CI. ``SIGNOFF_RELEASE=--release``
+applies the release bars to both runs, and then needs ``SIGNOFF_RECORD=`` as well, since the
+sign-off command refuses to record figures in a release run.
 
 ``scripts/b0_budget.py`` fails on ``tests/cases/b0_budget_moved.def`` against
 ``tests/cases/b0_budget_start.def``, where one register moved and a large buffer was added to a
