@@ -30,7 +30,7 @@ each run.
      - Two contexts are parked on one key. The key is resolved and then invalidated or evicted before the first replay reads the IOTLB. The replay misses and merges onto the other parked context, so no request is held and both wait forever. A merge onto a lookup that is then dropped at its cap ends the same way.
      - high
      - A miss merges only onto a key whose request flag is set, or onto a lookup ahead of it that ends in a new request.
-     - message model, pipeline model, ``test=replay`` (the run puts an invalidate right behind the resolve at four distances, but at each of them both replays read the IOTLB before the invalidate, so the first case is checked by the two models only)
+     - message model, pipeline model, ``test=replay``. The run parks 20 contexts on the same page of a second device ahead of the two contexts of the key, and issues RESOLVE of both keys and the invalidate back to back. Replays leave in context order, so both replays of the key read the IOTLB after the invalidate. The run fails unless the first replay queues a new request and the second merges onto it, which CNT_MISS_REQUESTS and CNT_MERGED show by rising by one each while CNT_WRITTEN counts only the batch, and unless both are written once firmware answers. With 14 contexts ahead, the first replay still read the IOTLB before the invalidate and the run fails, while 15 are enough (``tb/run_bench.sh "+test=replay +replay_batch=14"`` at commit 9acd168). The invalidates at four distances behind a lone resolve land after both replays.
    * - R2
      - A lookup reads the ways just before the fill is written, and the resolve is applied before the lookup reaches its park decision. It parks after the resolve and no second resolve comes for it.
      - high
@@ -152,3 +152,63 @@ Both were fixed, and all 12 bench runs pass on the current RTL, in the project's
 in the sign-off run on r16.
 That run still misses setup at SS (-41.7 ps) and static IR drop, and its misses are listed in
 ``signoff/pending`` and in *r09 to r17: pin bands and gate clocks*.
+
+Case ``test=park_cap_lower`` fails on the current RTL and is not among the 12 runs.
+It parks three packets of queue 0 on one key, lowers PARK_CAP from 8 to 1, and resolves the
+key with no fill.
+The *virtio_rx interface* (*Drops at a miss*, and the row on a replay that misses again at the
+cap in *When requests meet*) says that each replay parks again, so one replay queues a new
+request and two merge.
+The RTL drops the first two replays with reason 5 and parks the third, because the park
+decision applies the cap to a replay as to a new miss and a replay in the pipeline no longer
+counts as parked.
+The reference model dropped the second and third replays until it was corrected to the
+specification.
+``tb/run_bench.sh +test=park_cap_lower`` ends with 12 errors, the first two being used records
+0x0052000a00000000 and 0x0052000b00000000 where the model expects 0x0000000a00000040 and
+0x0000000b00000060.
+The RTL is unchanged, and the case stays a listed miss.
+
+Mutant survivors
+----------------
+
+The sign-off mutants check on r22 left two survivors.
+
+The first holds the queue state's sweep write on in the sweep's last step (``~sweep_last``
+stuck at 1).
+The sequencer then writes row 0 of the queue-state macro a second time, with zero, in the cycle
+after the sweep, and the macro's read word takes that row instead of keeping the last row swept.
+The sign-off proof compares the macro's pins, so it cannot decide this mutant.
+``scripts/sweep_mutant_proof.py`` builds the original and the mutated queue state side by side,
+from a start of zeros with every input free in every cycle, and serves both macros from one
+paired model.
+It proves that both copies make the same macro accesses except that one write, which stores the
+word that row 0 already holds, that every output but the device word is equal in every cycle,
+and that the device word is equal two cycles after a first beat's read.
+The block takes the device word only with ``bind_valid``, which follows a first beat's read by
+two cycles, and the context fields load it only on a bind while ``scan_en`` is low.
+``python3 scripts/sweep_mutant_proof.py`` at commit 08a85b6 ended with "Property proved" after
+12 s of proof.
+The same script with the sweep write held off, ``--mutated "seq_write = 1'b0;"``, found a
+counterexample in the first frame.
+
+The second reads every queue as full with three records held (``check_full_next`` stuck at 1),
+so a record that follows one of its own queue waits a cycle longer.
+*virtio_rx interface*, *Buffer records* now states that ``buf_ready`` is high again in the second
+cycle after a take whose queue had a free slot, and every bench run checks this after each take.
+
+The function checks of the sign-off command at commit 9acd168
+(``signoff run signoff/virtio_rx.toml -j 4 --only lock,design,bench,coverage,mutants``) passed.
+That run caught the second mutant in ``test=park_wrap`` through the new check, and caught 29
+of 30 mutants drawn over all modules and 20 of 20 in control logic.
+The sweep mutant stays a survivor there, because the sign-off proof still cannot decide it.
+The 12 runs took 24.9 s of simulator time together, and coverage reached 99.3% of lines and
+99.0% of branches.
+
+=========================  ==============  ===============
+sign-off figure            r22             commit 9acd168
+=========================  ==============  ===============
+mutants, all modules       29 of 30        29 of 30
+mutants, control logic     19 of 20        20 of 20
+bench runs                 12 (24.7 s)     12 (24.9 s)
+=========================  ==============  ===============
