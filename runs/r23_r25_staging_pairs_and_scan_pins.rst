@@ -107,5 +107,11 @@ seven gcell edges, all with free tracks. Five lie at the west edge of the last s
 slices, 222 of them, were still placed east of the row beside the DMA engine's line store, and
 their inputs cross the last macro low down. One lies at the pin edge of the region table's east
 column (x 309 um, y 136 um), where the region channel's output registers leave east over the
-macro on M6. Holding only the 128 mux output registers of each slice in its channel, which is
-what remains of r24's regions, has not been tried.
+macro on M6.
+
+A trial run on r25's commit (r26, four threads, not in the run table's sense a candidate)
+held only the 128 mux output registers of each slice in its channel, which is what remained of
+r24's regions. It was worse: 153 tracks at the first global route, 2,352,053 of wire demand, and
+setup -155.9 ps after detailed routing, since the read data then left each channel as 128 wires
+toward the DMA engine from every pair at once. The change was not kept, and r25's floorplan is the
+one in the repository.
