@@ -169,6 +169,18 @@ specification.
 0x0000000b00000060.
 The RTL is unchanged, and the case stays a listed miss.
 
+A fix was tried in a scratch copy and not landed, since it needs a new layout and sign-off.
+It carries ``!s3_new`` from E3 through two registers to the decision at E5 as ``s5_replay`` and
+gates ``cap_drop`` and ``budget_drop`` with it, so a replay is dropped only for a full request
+queue or a FAULT.
+With it the 12 runs and ``test=park_cap_lower`` pass, and synthesis gave 95,207 cells (726 more)
+with the new flag's paths at +269 ps or more, while the ``held_blocks`` counter, which the change
+does not touch, came out at -106.8 ps against -20.2 ps in synthesis's estimate.
+A second difference was found by reading and has no test: the RTL takes a replay's blocks out of
+``held_blocks`` when the replay is picked and adds them back only if it parks again, while the
+specification counts a replaying context's blocks against the 96-block budget, so a new miss
+deciding while a replay is in the pipeline may see too few parked blocks.
+
 Mutant survivors
 ----------------
 
