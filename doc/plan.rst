@@ -716,6 +716,12 @@ B0's sign-off configuration has A0's limits, the B0 rules in every mode, and a f
 table that holds ports, pins, outline, clock tree and logic to A0's layout.
 It states the 10 ps hold uncertainty of ``clk`` and ``ctrl_clk`` as a target of its own,
 so the sdc check fails any mode whose constraints leave the B0 rules out.
+A copy of the configuration whose shift mode read ``constraints/shift.sdc`` alone, run with
+``--only sdc`` on r22's B0 layout, failed as expected::
+
+  FAIL  sdc          32 of 33 items passed, 9007 s
+          fail uncertainty/shift: clk hold, ctrl_clk hold: 0.005 ns (above 0 and at least 0.01)
+
 The 110 ps data transition has no key in the configuration.
 It is held through the constraints, since ``constraints/b0_aging.sdc`` sets it in every
 mode and the electrical check reads each mode's limits from its SDC.
