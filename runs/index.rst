@@ -286,3 +286,5 @@ A run that decided something has a record in this folder.
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are
 recorded in :doc:`b0_eco_rounds`.
+The clean ``make signoff`` of commit ``f2764eb``, whose layout equals r25's, is recorded in
+:doc:`clean_signoff`.
