@@ -320,6 +320,7 @@ clock-balance: $(BUILD)/views/$(DESIGN).sdc
 # the other, since each takes 15 to 22 GB at six threads.
 OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance check-views
 SIGNOFF_RECORD ?= --record
+# Both runs record their figures in runs/signoff.csv, each under its configuration's name.
 # SIGNOFF_RELEASE=--release applies the release bars to both runs
 SIGNOFF_RELEASE ?=
 signoff: views
@@ -337,7 +338,7 @@ signoff: views
 	  $(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
 	  $(MAKE) --no-print-directory b0-budget || failed="$$failed b0-budget"; \
 	  $(MAKE) --no-print-directory check-views-b0 || failed="$$failed check-views-b0"; \
-	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RELEASE) --out build/signoff/$(DESIGN)_b0 \
+	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/$(DESIGN)_b0 \
 	    || failed="$$failed b0-sign-off"; \
 	else \
 	  failed="$$failed b0"; \

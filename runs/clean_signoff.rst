@@ -42,7 +42,23 @@ Revision B0
 added, 108 cells resized, nothing moved), as in :doc:`b0_eco_rounds`, whose rounds these equal
 line for line. ``make b0-equiv`` proved B0 equal to A0 register by register (EQUIVALENT),
 ``make b0-budget`` passed (190 of 132,374 instances, 0.14%), and ``make check-views-b0`` failed
-four Liberty arcs by 5.0 to 6.4 ps (pending). B0's whole sign-off run started at about 16:50.
+four Liberty arcs by 5.0 to 6.4 ps (pending). B0's whole sign-off run, started at about 16:50,
+passed 29 checks and failed one, ``runs/signoff_b0_excerpt.txt``::
+
+  setup/func/SS | 0.020855 ns (at least 0), rx_axis_tvalid to u_rx_ingress.g_ring[0].u_ring_gate.u_icg/ENA
+  hold/func/FF  | 0.006317 ns (at least 0)
+  slew/func/SS  | 0 pins over; worst rebuffer3521/A 0.1036 ns (at most 0.11)
+  ERROR record       0 of 1 items passed, 0 s
+  SIGNOFF FAIL virtio_rx_b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+The record check wants a row of B0's figures in ``runs/signoff.csv``, and ``make signoff`` ran B0
+without ``--record``. The Makefile now records both runs, and the miss stands in
+``signoff/pending``. ``make signoff`` ended after 18,517 s with exit 2, listing clock-balance,
+check-views, check-views-b0 and the B0 sign-off run as failed.
+
+The CI steps ``make early`` and ``make flow-gate`` were run on r25's placed and routed databases
+afterwards: the early run passed lock, placement, exceptions, constrained and sdc, and the flow
+gate passed.
 
 False starts
 ------------
