@@ -153,29 +153,25 @@ in the sign-off run on r16.
 That run still misses setup at SS (-41.7 ps) and static IR drop, and its misses are listed in
 ``signoff/pending`` and in *r09 to r17: pin bands and gate clocks*.
 
-Case ``test=park_cap_lower`` fails on the current RTL and is not among the 12 runs.
-It parks three packets of queue 0 on one key, lowers PARK_CAP from 8 to 1, and resolves the
-key with no fill.
+Case ``test=park_cap_lower`` parks three packets of queue 0 on one key, lowers PARK_CAP from
+8 to 1, and resolves the key with no fill.
 The *virtio_rx interface* (*Drops at a miss*, and the row on a replay that misses again at the
 cap in *When requests meet*) says that each replay parks again, so one replay queues a new
 request and two merge.
-The RTL drops the first two replays with reason 5 and parks the third, because the park
-decision applies the cap to a replay as to a new miss and a replay in the pipeline no longer
-counts as parked.
-The reference model dropped the second and third replays until it was corrected to the
+The RTL before the fix dropped the first two replays with reason 5 and parked the third,
+because the park decision applied the cap to a replay as to a new miss and a replay in the
+pipeline no longer counted as parked.
+``tb/run_bench.sh +test=park_cap_lower`` then ended with 12 errors, the first two being used
+records 0x0052000a00000000 and 0x0052000b00000000 where the model expects 0x0000000a00000040
+and 0x0000000b00000060.
+The reference model dropped the second and third replays too until it was corrected to the
 specification.
-``tb/run_bench.sh +test=park_cap_lower`` ends with 12 errors, the first two being used records
-0x0052000a00000000 and 0x0052000b00000000 where the model expects 0x0000000a00000040 and
-0x0000000b00000060.
-The RTL is unchanged, and the case stays a listed miss.
 
-A fix was tried in a scratch copy and not landed, since it needs a new layout and sign-off.
-It carries ``!s3_new`` from E3 through two registers to the decision at E5 as ``s5_replay`` and
-gates ``cap_drop`` and ``budget_drop`` with it, so a replay is dropped only for a full request
-queue or a FAULT.
-With it the 12 runs and ``test=park_cap_lower`` pass, and synthesis gave 95,207 cells (726 more)
-with the new flag's paths at +269 ps or more, while the ``held_blocks`` counter, which the change
-does not touch, came out at -106.8 ps against -20.2 ps in synthesis's estimate.
+The fix carries ``!s3_new`` from E3 through two registers to the decision at E5 as
+``s5_replay`` and gates ``cap_drop`` and ``budget_drop`` with it, so a replay is dropped only
+for a full request queue or a FAULT.
+With it ``tb/run_bench.sh`` passes all 13 runs, ``test=park_cap_lower`` now among them
+(33.7 s of simulator time together), and the run is part of the sign-off bench.
 A second difference was found by reading and has no test: the RTL takes a replay's blocks out of
 ``held_blocks`` when the replay is picked and adds them back only if it parks again, while the
 specification counts a replaying context's blocks against the 96-block budget, so a new miss

@@ -56,6 +56,7 @@ module miss_handler #(
 
   input  logic                        s5_hit,
   input  logic [3:0]                  s5_check_reason,
+  input  logic                        s5_replay,
   output logic                        decide_park,
   output logic                        decide_request,
   output logic [3:0]                  decide_reason,
@@ -317,8 +318,8 @@ module miss_handler #(
   logic queue_full;
 
   assign merged      = (|merge_group) || merge_ahead2 || (key_equal1 && s6_request_final);
-  assign cap_drop    = cap_full || (queue_equal1 && s6_park && cap_full_less);
-  assign budget_drop = s6_park ? over_budget1 : over_budget0;
+  assign cap_drop    = !s5_replay && (cap_full || (queue_equal1 && s6_park && cap_full_less));
+  assign budget_drop = !s5_replay && (s6_park ? over_budget1 : over_budget0);
   assign queue_full  = (req_count == 7'd64) || ((req_count == 7'd63) && s6_request_final);
 
   always_comb begin

@@ -193,6 +193,7 @@ module translation_unit #(
   logic        s4_cmd_equal;
   logic        s4_mark_replay;
   logic        s4_mark_fault;
+  logic        s4_replay;
   logic        s4_key_equal1;
   logic        s4_key_equal2;
   logic        s4_queue_equal1;
@@ -212,6 +213,7 @@ module translation_unit #(
   logic        s5_cmd_equal;
   logic        s5_mark_replay;
   logic        s5_mark_fault;
+  logic        s5_replay;
 
   // E6 stage
   logic        s6_valid;
@@ -273,6 +275,7 @@ module translation_unit #(
     s4_cmd_equal    <= s3_cmd_equal;
     s4_mark_replay  <= reset_now || (resolve_now && s3_cmd_equal);
     s4_mark_fault   <= fault_now && s3_cmd_equal;
+    s4_replay       <= !s3_new;
     s4_key_equal1   <= s4_valid && (s3_device == s4_device) && (s3_page == s4_page);
     s4_key_equal2   <= s5_valid && (s3_device == s5_device) && (s3_page == s5_page);
     s4_queue_equal1 <= s4_valid && (s3_queue == s4_queue);
@@ -301,6 +304,7 @@ module translation_unit #(
     s5_cmd_equal    <= (s4_device == cmd_key_device) && (s4_page == cmd_key_page);
     s5_mark_replay  <= s4_mark_replay || reset_now || (resolve_now && s4_cmd_equal);
     s5_mark_fault   <= s4_mark_fault || (fault_now && s4_cmd_equal);
+    s5_replay       <= s4_replay;
   end
 
   // Mark the lookup for a command that lands up to and including E7
@@ -562,6 +566,7 @@ module translation_unit #(
     .s6_request_final  (final_request),
     .s5_hit            (hit),
     .s5_check_reason   (s5_check_reason),
+    .s5_replay         (s5_replay),
     .decide_park       (decide_park),
     .decide_request    (decide_request),
     .decide_reason     (decide_reason),
