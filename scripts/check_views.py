@@ -487,6 +487,9 @@ def read_sdc(path):
             if len(values) != 1 or not names or re.search(r"-from|-to|-rise_from|-fall_from", statement):
                 raise Unparsed(f"{path}: {statement}")
             for kind in kinds:
+                # Let a later statement on all clocks replace the earlier ones, as the timer does
+                if names == ["*"]:
+                    uncertainty[kind].clear()
                 for name in names:
                     uncertainty[kind][name] = float(values[0])
         elif words[0] == "set_load":
