@@ -69,6 +69,12 @@ export CLOCK_REPORT_TCL = $(VIRTIO_RX_ROOT)/scripts/clock_report.tcl
 export FLOW_CONSTRAINTS = $(VIRTIO_RX_SDC)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_PS = 10
+# The last balance of the stage aims at clk this much later than ctrl_clk, within the target. Routing moved
+# r25's difference by -6.7 ps at the slow corner, and the fast corner read 2.6 ps more than the slow one, so
+# this aim puts both routed corners nearest zero. It tries these cells at the earlier root.
+export CLOCK_BALANCE_AIM_PS = 5
+export CLOCK_BALANCE_TARGET_PS = 3
+export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L
 # A clock gate whose enable misses setup drives its registers straight if they are this many or fewer and
 # stand with it in a box of this half perimeter, and takes delay buffers of this cell in front of its clock
 # pin while they help. Wider groups kept clock slews of 180 to 310 ps without their branch (r10, r13, r14).

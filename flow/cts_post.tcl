@@ -653,6 +653,73 @@ for {set round 0} {$round < 4 && [llength $open_groups] > 0} {incr round} {
   estimate_parasitics -placement
 }
 puts "cts: $late_ports delay buffers tried on the clock pins of registers that capture early"
+
+# Balance the two clocks again once every edit of the tree above is in
+# The SRAM clock buffers, the late gates and the port delay buffers move the means after the first balance
+# (r25: 1.7 ps after it, 16.2 ps at the end of this stage, 9.5 ps slow and 12.1 ps fast once routed). Each
+# round tries each cell at the earlier root, keeps the one that leaves the difference nearest the aim, and
+# stops when none brings it nearer or it lies within the target of the aim.
+proc root_buffer {root} {
+  set loads [lsearch -all -inline -not [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? "" : [$iterm getInst]}}] ""]
+  if {[llength $loads] != 1} {
+    error "cts: final balance, root [$root getName] has [llength $loads] loads after the buffer"
+  }
+  return [lindex $loads 0]
+}
+proc undo_root_buffer {inst root} {
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $root
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+set target $::env(CLOCK_BALANCE_TARGET_PS)
+set aim $::env(CLOCK_BALANCE_AIM_PS)
+set final_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+  set means [clock_mean_arrivals {clk ctrl_clk}]
+  set difference [expr {[dict get $means clk] - [dict get $means ctrl_clk]}]
+  puts [format "cts: final balance, mean insertion clk %.1f ps, ctrl_clk %.1f ps, difference %.1f ps" \
+    [dict get $means clk] [dict get $means ctrl_clk] $difference]
+  if {abs($difference - $aim) <= $target} {
+    break
+  }
+  set early [expr {$difference > $aim ? "ctrl_clk" : "clk"}]
+  set bterm [$block findBTerm $early]
+  set root [$bterm getNet]
+  set x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+  set best_cell ""
+  set best_difference $difference
+  foreach cell $::env(CLOCK_BALANCE_CELLS) {
+    set name clock_final_balance_$final_buffers
+    insert_buffer -buffer_cell $cell -net [$root getName] -buffer_name $name \
+      -location [list [expr {$x / double($dbu)}] 3.0]
+    estimate_parasitics -placement
+    set trial [clock_mean_arrivals {clk ctrl_clk}]
+    set trial_difference [expr {[dict get $trial clk] - [dict get $trial ctrl_clk]}]
+    puts [format "cts: final balance, %s at %s gives %.1f ps" $cell $early $trial_difference]
+    if {abs($trial_difference - $aim) < abs($best_difference - $aim)} {
+      set best_cell $cell
+      set best_difference $trial_difference
+    }
+    undo_root_buffer [root_buffer $root] $root
+    estimate_parasitics -placement
+  }
+  if {$best_cell eq ""} {
+    puts "cts: final balance, no cell brings the difference nearer the aim"
+    break
+  }
+  insert_buffer -buffer_cell $best_cell -net [$root getName] -buffer_name clock_final_balance_$final_buffers \
+    -location [list [expr {$x / double($dbu)}] 3.0]
+  estimate_parasitics -placement
+  incr final_buffers
+}
+puts "cts: final balance, $final_buffers buffers at the roots"
 detailed_placement
 global_connect
 repair_timing_helper
