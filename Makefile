@@ -246,8 +246,9 @@ check-floorplan: $(BUILD)/place/$(DESIGN).def
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-# A whole run took 15 to 22 GB and two and a quarter hours on six threads at this size (r22)
-SIGNOFF_FULL_CORES ?= 6
+# A whole run took 15 to 22 GB and two and a quarter hours on six threads at this size (r22). Its design
+# rule windows and mutants run one thread each, so the run takes twelve to shorten its time.
+SIGNOFF_FULL_CORES ?= 12
 OPENROAD ?= openroad
 CHECKS := $(BUILD)/checks
 
@@ -317,7 +318,7 @@ clock-balance: $(BUILD)/views/$(DESIGN).sdc
 
 # Whole sign-off runs and the project's own checks
 # Every check runs and the target fails at the end if any of them failed. The two sign-off runs go one after
-# the other, since each takes 15 to 22 GB at six threads.
+# the other, since each takes 15 to 22 GB at six threads and more at twelve.
 OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance check-views
 SIGNOFF_RECORD ?= --record
 # Both runs record their figures in runs/signoff.csv, each under its configuration's name.

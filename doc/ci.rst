@@ -33,7 +33,7 @@ runs the project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``
 to its budget (``make b0-budget``), reads B0's views back (``make check-views-b0``) and runs the
 sign-off command on ``signoff/virtio_rx_b0.toml`` into ``build/signoff/virtio_rx_b0``, also with
 ``--record``, since the record check of a later run wants a row of B0's figures. The two
-sign-off runs go one after the other, on six threads each, since each takes 15 to 22 GB. It runs
+sign-off runs go one after the other, on twelve threads each (15 to 22 GB each at six). It runs
 every check and fails at the end if any failed. It runs outside CI. ``SIGNOFF_RELEASE=--release``
 applies the release bars to both runs, and then needs ``SIGNOFF_RECORD=`` as well, since the
 sign-off command refuses to record figures in a release run.
