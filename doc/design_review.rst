@@ -172,10 +172,34 @@ The fix carries ``!s3_new`` from E3 through two registers to the decision at E5 
 for a full request queue or a FAULT.
 With it ``tb/run_bench.sh`` passes all 13 runs, ``test=park_cap_lower`` now among them
 (33.7 s of simulator time together), and the run is part of the sign-off bench.
-A second difference was found by reading and has no test: the RTL takes a replay's blocks out of
-``held_blocks`` when the replay is picked and adds them back only if it parks again, while the
-specification counts a replaying context's blocks against the 96-block budget, so a new miss
-deciding while a replay is in the pipeline may see too few parked blocks.
+A second difference concerns a replay in flight.
+The specification counts a replaying context as parked for its queue's cap and its blocks
+against the 96-block budget until its replay hits or is dropped.
+The RTL clears the context's ``held`` bit and takes its blocks out of ``held_blocks`` when the
+replay is picked (``cand_take``), and counts it again only if it parks again.
+Run ``test=replay_count`` parks one context of queue 2, resolves its key with no fill, and sends a
+64-byte new miss of queue 2 at each delay from 0 to 40 cycles after the RESOLVE.
+The bench records the pick cycle of the replay and the E5 cycle of the new miss from the RTL's
+registers, and fails a phase in which no new miss decides between the two.
+The cap phase runs at a PARK_CAP of 1 and expects reason 5.
+At delays 10, 11 and 12 the new miss decided 1, 2 and 2 cycles after the replay's pick, and the
+RTL dropped it with reason 5, as the specification does.
+The cap cannot be missed in that window.
+A miss that decides at E5 one or two cycles after the pick entered one or two cycles before it,
+and it compared its queue against the ``held`` bits at E3, which is the pick cycle or the one
+before, while the bit clears only at the end of the pick cycle.
+A miss that enters after the pick sees the replay's park through the decisions ahead of it.
+The budget phase holds 96 blocks on six parked 4 KB contexts, the replay's among them, and
+expects reason 6.
+The budget sum is taken at E4, one cycle after the ``held`` compare, so a miss deciding two cycles
+after the pick sees ``held_blocks`` without the replay's 16 blocks and would park.
+No delay from 0 to 90 placed the new miss in the window in this phase, so the difference in the
+budget is still not shown by a run, and the run fails on that phase.
+``tb/run_bench.sh +test=replay_count`` at commit 5389078 with the run added ended with one error,
+"replay_count: budget: no new miss of queue 2 decided while its replay was in flight", and the
+run is not among the bench runs.
+With ``+count_first=41 +count_last=90`` both phases miss the window and fail, which shows that
+the window check fails when the window is not reached.
 
 Mutant survivors
 ----------------
