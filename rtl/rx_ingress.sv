@@ -202,11 +202,37 @@ module rx_ingress #(
 
   assign ring_slot = {line_slot, expect_first ? 1'b0 : beat_index[0]};
 
+  // Select the ring line of the next beat from registers alone
+  // A ring gate's clock arrives well ahead of its registers, so its enable takes rx_axis_tvalid
+  // through one AND. ring_select[i] equals rx_axis_tready & (ring_slot == i) in every cycle.
+  logic [3:0] ring_select;
+  logic       ready_next;
+  logic       expect_first_next;
+  logic       beat_odd_next;
+  logic       line_slot_next;
+  logic [1:0] ring_slot_next;
+
+  assign ready_next        = accept ? ready_after : ready_idle;
+  assign expect_first_next = accept ? beat_last : expect_first;
+  assign beat_odd_next     = accept ? (expect_first | ~beat_index[0]) : beat_index[0];
+  assign line_slot_next    = (accept & (beat_last | (~expect_first & beat_index[0]))) ? ~line_slot : line_slot;
+  assign ring_slot_next    = {line_slot_next, expect_first_next ? 1'b0 : beat_odd_next};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_select <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        ring_select[i] <= ready_next & (ring_slot_next == 2'(i));
+      end
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_ring
     logic ring_en;
     logic ring_clk;
 
-    assign ring_en = accept & (ring_slot == 2'(i));
+    assign ring_en = rx_axis_tvalid & ring_select[i];
 
     clock_gate u_ring_gate (
       .clk         (clk),
