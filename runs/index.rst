@@ -282,6 +282,26 @@ A run that decided something has a record in this folder.
      - 0
      - 21,242
      - :doc:`r23_r25_staging_pairs_and_scan_pins`
+   * - r27
+     - replays kept at the cap, last clock balance
+     - final GDS, route report
+     - -10.4
+     - -0.036
+     - +12.3
+     - 31
+     - 0
+     - not kept
+     - :doc:`r27_r28_replay_fix_and_ring_select`
+   * - r28
+     - as r27, registered select of the line ring
+     - final GDS, route report
+     - +20.1
+     - 0
+     - +12.3
+     - 25
+     - 0
+     - 20,750
+     - :doc:`r27_r28_replay_fix_and_ring_select`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are
