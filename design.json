@@ -73,7 +73,6 @@
       "+test=sync",
       "+test=control",
       "+test=early_free",
-      "+test=park_cap_lower",
       "+test=stress +seed=1",
       "+test=stress +seed=2"
     ]

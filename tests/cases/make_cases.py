@@ -556,6 +556,9 @@ def park_wrap_case():
     map_page(case, 0, iova_of(0, 84))
     case.key_command(vm.OP_RESOLVE, 0, iova_of(0, 84))
     case.wait_used()
+
+    # Lower the park cap below the contexts parked on a queue
+    park_cap_lower_steps(case)
     case.finish()
     case.save()
 
@@ -563,6 +566,12 @@ def park_wrap_case():
 def park_cap_lower_case():
     case = Case("park_cap_lower")
     setup_devices(case, [0])
+    park_cap_lower_steps(case)
+    case.finish()
+    case.save()
+
+
+def park_cap_lower_steps(case):
     case.queue(0, 0)
     case.queue(1, 0)
     key = iova_of(0, 50)
@@ -606,8 +615,6 @@ def park_cap_lower_case():
     case.key_command(vm.OP_RESOLVE, 0, key)
     case.wait_used()
     case.write(vm.ADDR_PARK_CAP, 8)
-    case.finish()
-    case.save()
 
 
 if __name__ == "__main__":

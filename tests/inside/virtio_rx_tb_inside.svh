@@ -1,0 +1,171 @@
+// Bench runs and checks that read the design's registers
+
+  // Check the line ring's registered select against the ready and the ring slot
+  always @(posedge clk) begin
+    if (dut.u_rx_ingress.rst_n && dut.u_rx_ingress.ring_select !==
+        (dut.u_rx_ingress.rx_axis_tready ? 4'(4'b1 << dut.u_rx_ingress.ring_slot) : 4'd0)) begin
+      fail($sformatf("ring select %b with ready %b and ring slot %0d", dut.u_rx_ingress.ring_select,
+                     dut.u_rx_ingress.rx_axis_tready, dut.u_rx_ingress.ring_slot));
+    end
+  end
+
+  // Watch the replays and new misses of one queue at E5
+  // A replay is in flight from its pick (cand_take) to its decision at E5. A new miss of the same
+  // queue that decides in that span has reached the window in which the specification still counts
+  // the replaying context as parked and its blocks against the budget.
+  int count_queue = -1;
+  bit count_in_flight = 1'b0;
+  longint count_pick_cycle = 0;
+  int count_window_hits = 0;
+  bit count_window_now = 1'b0;
+  int count_window_offset = 0;
+  int count_window_reason = 0;
+  bit count_window_park = 1'b0;
+  int count_window_blocks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && count_queue >= 0) begin
+      if (dut.u_translation_unit.s5_valid && dut.u_translation_unit.s5_queue == 8'(count_queue)) begin
+        if (dut.u_translation_unit.s5_replay) count_in_flight = 1'b0;
+        else if (count_in_flight) begin
+          count_window_hits++;
+          count_window_now = 1'b1;
+          count_window_offset = int'(cycle - count_pick_cycle);
+          count_window_reason = int'(dut.u_translation_unit.decide_reason);
+          count_window_park = dut.u_translation_unit.decide_park;
+          count_window_blocks = int'(dut.u_translation_unit.u_miss_handler.held_blocks);
+        end
+      end
+      if (dut.u_translation_unit.cand_take && dut.u_translation_unit.cand_queue == 8'(count_queue)) begin
+        count_in_flight = 1'b1;
+        count_pick_cycle = cycle;
+      end
+    end
+  end
+
+  // Give each key of the run its own page and an IOTLB set of its own index
+  // The set is the index modulo 256, from 32 up, so no set takes more than three keys with
+  // those of setup_queues, and each key has a host page of its own.
+  function automatic logic [63:0] count_page(input int queue, input int index);
+    return 64'hB000_0000_0000_0000 | (64'(queue) << 32) | (64'(index) << 20) |
+           (64'((index ^ (queue % 16)) & 255) << 12);
+  endfunction
+
+  task automatic count_key(input int queue, inout int index, output logic [63:0] key);
+    key = count_page(queue, index);
+    map_page(6'(queue % 16), key, 40'h20200 + 40'(index - 32), 1'b0, 1'b1);
+    index++;
+  endtask
+
+  // Send a new miss of a queue while a replay of that queue is in flight
+  // The replay's key is resolved with no fill, so the replay misses again and parks again, and its
+  // context counts as parked at every offset. The specification then drops the new miss with the
+  // phase's reason at every offset. Firmware serves every request at the end of each step.
+  task automatic replay_count_phase(input string phase, input int reason, input int cap, input int fillers,
+                                    input int first_delay, input int last_delay, inout int key_index);
+    int queue;
+    int hits_before;
+    int window_steps;
+    int window_faults;
+    int lengths;
+    logic [63:0] key;
+    logic [63:0] new_key;
+    logic [63:0] filler_key;
+    logic [15:0] id;
+    longint used_start;
+    queue = 2;
+    lengths = (fillers > 0) ? 4096 : 2048;
+    hits_before = count_window_hits;
+    window_steps = 0;
+    window_faults = 0;
+    csr_write(ADDR_PARK_CAP, 32'(cap));
+    for (int delay = first_delay; delay <= last_delay; delay++) begin
+      id = 16'(1000 + 8 * (key_index - 32));
+      count_key(queue, key_index, key);
+      count_key(queue, key_index, new_key);
+      post_record(key, lengths, id, queue);
+      post_record(new_key, 2048, id + 16'd1, queue);
+      expected_used[queue].push_back({8'(queue), 8'h00, id, 32'(lengths)});
+      expected_used[queue].push_back({8'(queue), reason_flags(reason), id + 16'd1, 32'd0});
+      for (int f = 0; f < fillers; f++) begin
+        count_key(3 + f, key_index, filler_key);
+        post_record(filler_key, 4096, id + 16'(2 + f), 3 + f);
+        expected_used[3 + f].push_back({8'(3 + f), 8'h00, id + 16'(2 + f), 32'd4096});
+      end
+      wait_records_posted();
+
+      // Park the replay's context first, then the fillers
+      used_start = used_total;
+      send_packet(8'(queue), 16'(lengths));
+      poll_until(ADDR_CTX_STATUS, 32'h0000_FF00, 32'h0000_0100, 3000, "replay_count: context parked");
+      for (int f = 0; f < fillers; f++) send_packet(8'(3 + f), 16'd4096);
+      poll_until(ADDR_CTX_STATUS, 32'h0000_FF00, {16'd0, 8'(1 + fillers), 8'd0}, 5000, "replay_count: fillers parked");
+      pop_request(6'(queue), key);
+
+      // Resolve with no fill and send the new miss behind the command
+      count_window_now = 1'b0;
+      write_arg(0, {key[31:12], 12'h000});
+      write_arg(1, key[63:32]);
+      @(posedge ctrl_clk);
+      fork
+        issue_command(OP_RESOLVE, 6'(queue), 0, 1'b0);
+        begin
+          wait_cycles(delay);
+          send_packet(8'(queue), 16'd64);
+        end
+      join
+      wait_stream_idle();
+      wait_cycles(200);
+      if (count_window_now) begin
+        window_steps++;
+        if (count_window_park || count_window_reason != reason) window_faults++;
+        $display("replay_count: %s delay %0d: new miss decided %0d cycles after the replay's pick with %0d blocks held, RTL %s, specification reason %0d",
+                 phase, delay, count_window_offset, count_window_blocks,
+                 count_window_park ? "parks" : $sformatf("reason %0d", count_window_reason), reason);
+      end
+
+      // Serve every request and see each packet end
+      fw_enable = 1'b1;
+      wait_used_total(used_start + 2 + fillers);
+      wait_cycles(50);
+      fw_enable = 1'b0;
+      csr_expect(ADDR_CTX_STATUS, 32'd0, 32'h0000_FF00, RESP_OKAY);
+      csr_expect(ADDR_REQ_COUNT, 32'd0, 32'h7F, RESP_OKAY);
+    end
+    $display("replay_count: %s: %0d of %0d delays reached the window, %0d of them decided other than the specification",
+             phase, window_steps, last_delay - first_delay + 1, window_faults);
+    if (count_window_hits == hits_before)
+      fail($sformatf("replay_count: %s: no new miss of queue %0d decided while its replay was in flight", phase, queue));
+  endtask
+
+  // New misses that decide while a replay of their queue is in flight
+  task automatic run_replay_count();
+    int first_delay;
+    int last_delay;
+    int key_index;
+    first_delay = 0;
+    last_delay = 40;
+    void'($value$plusargs("count_first=%d", first_delay));
+    void'($value$plusargs("count_last=%d", last_delay));
+    watchdog_cycles = 400000;
+    setup_queues(8, 1'b0);
+    count_queue = 2;
+    key_index = 32;
+
+    // Cap phase: one context parked, PARK_CAP of one
+    replay_count_phase("cap", 5, 1, 0, first_delay, last_delay, key_index);
+
+    // Budget phase: 96 blocks parked on six contexts, PARK_CAP of eight
+    replay_count_phase("budget", 6, 8, 5, first_delay, last_delay, key_index);
+    csr_write(ADDR_PARK_CAP, 32'd8);
+    check_expected_empty();
+    check_counters();
+  endtask
+
+  initial begin
+    @(run_start);
+    if (test_name == "replay_count") begin
+      run_replay_count();
+      finish_run();
+    end
+  end
