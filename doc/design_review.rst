@@ -170,8 +170,10 @@ specification.
 The fix carries ``!s3_new`` from E3 through two registers to the decision at E5 as
 ``s5_replay`` and gates ``cap_drop`` and ``budget_drop`` with it, so a replay is dropped only
 for a full request queue or a FAULT.
-With it ``tb/run_bench.sh`` passes all 13 runs, ``test=park_cap_lower`` now among them
-(33.7 s of simulator time together), and the run is part of the sign-off bench.
+With it ``tb/run_bench.sh +test=park_cap_lower`` passes.
+The sign-off bench takes at most 12 runs, so the same steps now also end the ``park_wrap`` run's
+case, and ``signoff run signoff/virtio_rx.toml -j 4 --only lock,design,bench`` at commit 2e86eda
+passed the bench with its 12 runs.
 A second difference concerns a replay in flight.
 The specification counts a replaying context as parked for its queue's cap and its blocks
 against the 96-block budget until its replay hits or is dropped.
@@ -198,6 +200,8 @@ budget is still not shown by a run, and the run fails on that phase.
 ``tb/run_bench.sh +test=replay_count`` at commit 5389078 with the run added ended with one error,
 "replay_count: budget: no new miss of queue 2 decided while its replay was in flight", and the
 run is not among the bench runs.
+The run reads registers inside the design, which the sign-off bench may not, so it now stands in
+``tests/inside`` and builds only with ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count``.
 With ``+count_first=41 +count_last=90`` both phases miss the window and fail, which shows that
 the window check fails when the window is not reached.
 

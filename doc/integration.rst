@@ -92,13 +92,25 @@ Liberty, SS   fail, clock-to-output 18 to 31 ps off,      fail, clock-to-output 
 The SS view still fails on two figures, and both are pessimistic for the tile.
 The view asks 5.9 ps more hold at ``rx_axis_tvalid`` than the block, and gives
 ``dma_wdata[255]`` its early output 5.3 ps before the block does (442.3 ps against 447.7 ps).
-The second miss is in the abstract's early arc itself and not in the derate.
-Timed without derates the block gives that output at 471.3 ps early, against 465.6 ps in
-the view before the derate step, while its late time and the other outputs' times agree
-within 0.6 ps.
+The second miss comes from the abstract writer's own timing and not from the derate step.
+On the layout of the clean ``make signoff`` at commit f2764eb, the writer's own undereated
+minimum path to ``dma_wdata[255]`` at SS is 485.2 ps, and 0.95 times it is the view's 460.9 ps,
+while the block's timer gives the same path 491.5 ps undereated and 467.0 ps derated.
+The two timers take the same path, from ``u_dma_engine.rd_copy[15]`` through two inverters
+into the B1 pin of the output multiplexer ``_098131_`` (OAI22x1), and part only at that cell,
+where the writer gives 8.3 ps with a 12.5 ps output transition and the block's timer 12.3 ps
+with 17.1 ps, which also makes the output buffer 1.4 ps slower in the block.
+No step after the writer can mend this, so it stays a listed miss of the SS view.
+The view lets ``dma_wdata[255]`` change 6.4 ps earlier than the block does, so your hold
+check on that output is pessimistic by as much.
 Only six ports were read back, so other ports may hold misses of the same kind.
-The read-back has not yet run on B0's views, nor on any views that ``make views`` wrote
-with the two steps in it.
+
+B0's views read back as A0's do once the check takes B0's hold uncertainty of 10 ps.
+B0's SDC gives 5 ps a clock and then 10 ps on all clocks, and the read-back of that clean run
+kept the first, so every hold figure of the block read 5 ps above the view; the read-back now
+takes the last statement, as the timer does.
+B0's Liberty views are written from B0's final SDC, which holds the aging rules, and, like
+A0's, their hold arcs leave the clock uncertainty to your tile's constraints.
 
 The Liberty views hold the block's derates, so leave the block's cell out of your tile's
 derates, or its clock-to-output arcs are derated twice::

@@ -16,8 +16,8 @@ lowered below the number of contexts parked on a queue, where the *virtio_rx int
 (*Drops at a miss*) says that a replay is never dropped at the cap or the budget.
 The decision at E5 now takes a replay flag carried from E3 (``s5_replay``) and drops a replay
 only for a full request queue or a FAULT.
-The bench passes its 13 runs with ``test=park_cap_lower`` among them, and synthesis gave 95,235
-cells in r28 against 94,481 in r25.
+``test=park_cap_lower`` passes, its steps also end the ``park_wrap`` run of the sign-off bench, and
+synthesis gave 95,235 cells in r28 against 94,481 in r25.
 
 The rx_axis_tvalid path in r27
 ------------------------------
@@ -43,10 +43,11 @@ route ended at -51.7 ps on this path and could not shorten it.
 
 The enable of each ring gate is now ``rx_axis_tvalid & ring_select[i]``, where ``ring_select``
 is a register written with ``rx_axis_tready & (ring_slot == i)`` of the next cycle, so the port
-reaches the enable through one AND. The bench checks every cycle that ``ring_select`` equals
-the ready and the ring slot.
-On a copy of the RTL whose select takes the idle ready in place of the next one, the 13 runs of
-``tb/run_bench.sh`` gave 11 passed and 2 failed: ``test=drops`` and ``test=control`` each ended
+reaches the enable through one AND. A bench check compares ``ring_select`` every cycle with the
+ready and the ring slot. Since it reads registers inside the design, which the sign-off bench may
+not, it stands in ``tests/inside`` and builds with ``BENCH_INSIDE=1 tb/run_bench.sh``.
+On a copy of the RTL whose select takes the idle ready in place of the next one, the 13 runs that
+``tb/run_bench.sh`` held at commit 247cca2 gave 11 passed and 2 failed: ``test=drops`` and ``test=control`` each ended
 with BENCH FAIL on that check alone (23 errors such as "ring select 0100 with ready 0 and ring
 slot 2"), and no data check failed, since a ring line loaded while not ready held no live beat.
 Four registers were added.
