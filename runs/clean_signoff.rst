@@ -1,72 +1,58 @@
-Clean make signoff of commit f2764eb
+Clean make signoff of commit 2e86eda
 ====================================
 
-``make signoff NUM_CORES=8 TOOL_THREADS=8 SIGNOFF_FULL_CORES=6`` ran on a fresh clone of commit
-``f2764eb`` with ``build/`` linked to an empty folder, from 13:53 after three false starts (below).
-It rebuilt synthesis and the flow to GDS and views, and its final netlist equals r25's byte for
-byte, so r25's run record describes its layout.
+``make signoff NUM_CORES=8 TOOL_THREADS=8`` ran on a fresh clone of commit ``2e86eda`` with
+``build/`` linked to an empty folder, from 22:00 to 01:55 (14,091 s), with the sign-off runs on
+twelve threads (``SIGNOFF_FULL_CORES``). It rebuilt synthesis and the flow to GDS and views; its
+layout equals r28's, whose run record is :doc:`r27_r28_replay_fix_and_ring_select`.
+Used memory peaked at 44.2 GB of 47 GB at 22:26, while two bench builds of other work ran beside
+the A0 run; leave the machine to the run.
 
 Revision A0
 -----------
 
 The whole sign-off run with ``--record`` ended in SIGNOFF PASS, 28 checks passed and 6 not
-applicable (frozen, antenna, rebuilt, levels, faults and record), in about 2 hours 10 minutes.
-It wrote ``runs/signoff.csv``, and ``runs/signoff_a0_excerpt.txt`` holds its summary lines::
-
-  setup/func/SS | 0.02165 ns (at least 0), rx_axis_tvalid to u_rx_ingress.g_ring[0].u_ring_gate.u_icg/ENA
-  hold/func/FF  | 0.011317 ns (at least 0)
-  drop/VDD      | 1.6507 % (at most 3)
-  drop/VSS      | 2.6249 % (at most 3), 18.4 mV at u_translation_unit.u_miss_handler.u_request_queue.u_macro
-  SIGNOFF PASS virtio_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-The own checks that followed:
+applicable (frozen, antenna, rebuilt, levels, faults and record). It wrote the A0 rows of
+``runs/signoff.csv``; ``runs/signoff_a0_excerpt.txt`` holds its summary lines and main figures:
+setup +25.2 ps at SS, +111.6 ps at TT and +149.9 ps at FF; hold +11.9 ps at FF and +25.8 ps at
+SS; worst rail drop 2.62% (18.3 mV); worst data transition 127.3 ps at SS; port skew 30.1 ps;
+power 217.3 mW; mutants 29 of 30 (``~sweep_last`` survived) and 20 of 20 in control logic.
 
 ================  =========================================================================
-check             result
+own check         result
 ================  =========================================================================
-equiv             EQUIVALENT, 63 s
-check-floorplan   PASS, utilization 56.08%, aspect 1.599
-slvt              PASS, 9.31% of standard cells
-scan-shift        PASS, 32 chains, 30,851 flops
+equiv             EQUIVALENT
+check-floorplan   PASS, utilization 56.11% at floorplan, aspect 1.599
+slvt              PASS, 9.08% of standard cells
+scan-shift        PASS, 32 chains, 30,857 flops
 xprop             PASS, 0 unknown of 40 samples
 b0-impact         PASS
-clock-balance     slow 9.5 ps, pass; fast 12.1 ps against 10 ps, FAIL (pending)
-check-views       every view passes but the slow Liberty: dma_wdata[255] early output 460.6 ps
-                  against 467.0 ps, FAIL (pending)
+clock-balance     PASS, 0.7 ps at SS and -0.5 ps at FF
+check-views       7 of 8 views pass; slow Liberty: ``rx_axis_tvalid`` hold 259.4 ps in the view
+                  against 253.9 ps in the block, FAIL (pending)
 ================  =========================================================================
 
 Revision B0
 -----------
 
-``make b0`` repaired in one round and ended after a second that changed nothing (82 hold buffers
-added, 108 cells resized, nothing moved), as in :doc:`b0_eco_rounds`, whose rounds these equal
-line for line. ``make b0-equiv`` proved B0 equal to A0 register by register (EQUIVALENT),
-``make b0-budget`` passed (190 of 132,374 instances, 0.14%), and ``make check-views-b0`` failed
-four Liberty arcs by 5.0 to 6.4 ps (pending). B0's whole sign-off run, started at about 16:50,
-passed 29 checks and failed one, ``runs/signoff_b0_excerpt.txt``::
+``make b0`` repaired in one round and ended after a second that changed nothing: 166 hold
+buffers added, 96 cells resized, nothing moved; setup 10.1 ps at SS and hold +7.3 ps at FF in
+the ECO's own timing, worst data transition 101.6 ps. ``make b0-equiv`` proved B0 equal to A0
+register by register (EQUIVALENT), ``make b0-budget`` passed (262 instances changed, 0.21%;
+9.7 um² of hold buffers, 0.05% of cell area; no register or clock gate touched), and
+``make check-views-b0`` failed on the same slow Liberty arc as A0 (pending).
+B0's whole sign-off run with ``--record`` ended in SIGNOFF PASS, 29 checks passed and 5 not
+applicable, frozen 6 of 6 among the passes (``runs/signoff_b0_excerpt.txt``): setup +24.7 ps at
+SS, hold +6.9 ps at FF with 10 ps uncertainty, worst data transition 101.6 ps against 110 ps.
+``make signoff`` ended with exit 2, listing check-views and check-views-b0 as failed.
 
-  setup/func/SS | 0.020855 ns (at least 0), rx_axis_tvalid to u_rx_ingress.g_ring[0].u_ring_gate.u_icg/ENA
-  hold/func/FF  | 0.006317 ns (at least 0)
-  slew/func/SS  | 0 pins over; worst rebuffer3521/A 0.1036 ns (at most 0.11)
-  ERROR record       0 of 1 items passed, 0 s
-  SIGNOFF FAIL virtio_rx_b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+False start
+-----------
 
-The record check wants a row of B0's figures in ``runs/signoff.csv``, and ``make signoff`` ran B0
-without ``--record``. The Makefile now records both runs, and the miss stands in
-``signoff/pending``. ``make signoff`` ended after 18,517 s with exit 2, listing clock-balance,
-check-views, check-views-b0 and the B0 sign-off run as failed.
-
-The CI steps ``make early`` and ``make flow-gate`` were run on r25's placed and routed databases
-afterwards: the early run passed lock, placement, exceptions, constrained and sdc, and the flow
-gate passed.
-
-False starts
-------------
-
-Three starts were stopped. The first two, on commits ``38df7f0`` and ``fe308a3`` in a clone
-elsewhere, were stopped during the flow: the first to take the views' read-back steps of later
-commits, the second to move the clone beside the locked limits so that the lock check judges
-them. The third asked for ``--release`` and ``--record`` together, which the sign-off command
-refuses ("CI and releases compare figures with the record; write it in a run of your own"). It
-was started again without ``--release``, and the flow's results were kept, since their inputs had
-not changed.
+A first clean run of commit ``247cca2`` from 21:30 failed the design check (13 bench runs, at
+most 12, and 15 places where the bench read signals inside the design), and the gate-level and
+mutant checks could not build the bench. It was stopped; commit ``2e86eda`` moved the lowered-cap
+case into the ``park_wrap`` run and the register checks into ``tests/inside``, and
+``signoff run signoff/virtio_rx.toml -j 4 --only lock,design,bench`` passed on it before this run.
+Commits after ``2e86eda`` change documents and the dispatch of ``test=replay_count``, which no
+sign-off run builds.

@@ -11,54 +11,54 @@ the 32-bit AXI4-Lite control port. The block is one flat level in ASAP7, clocked
 
 ![Placement density, macros and pins of the routed block](doc/images/virtio_rx_layout.png)
 
-The picture is drawn by `make picture` from the final layout of the clean `make signoff` (the same layout as run r25).
+The picture is drawn by `make picture` from the final layout of the clean `make signoff` of commit `2e86eda` (the same RTL and flow as run r28).
 
-**Status: revision A0 is signed off; revision B0 passed 29 of its 30 checks and is not signed
-off.** One `make signoff` on a clean checkout of commit `f2764eb`, with `build/` linked to an
-empty folder, rebuilt the block from RTL to GDS and ran the whole sign-off command on A0
-(`signoff run signoff/virtio_rx.toml -j 6 --record`): SIGNOFF PASS, 28 checks passed and 6 not
-applicable. Its layout equals that of run r25 byte for byte. The same `make signoff` then built
-B0 by its ECO, proved B0's netlist equal to A0's, held it to its budget and ran B0's whole
-sign-off run (`signoff run signoff/virtio_rx_b0.toml -j 6`): SIGNOFF FAIL, with every check
-passed (frozen, slack, electrical, ir, drc and lvs among them) but `record`, because
-`runs/signoff.csv` had no row for B0, which `make signoff` did not record; it now does. The
-project's own checks pass but for the clock trees' balance at the fast corner and the read-back
-of the Liberty views. These four misses stand in [signoff/pending](signoff/pending) with their
-figures. Release 1.0 is not made (see the open items). The figures below come from that run;
-excerpts of its reports are in [runs/signoff_a0_excerpt.txt](runs/signoff_a0_excerpt.txt) and
+**Status: revisions A0 and B0 are signed off.** One `make signoff` on a clean checkout of commit
+`2e86eda`, with `build/` linked to an empty folder, rebuilt the block from RTL to GDS and ran the
+whole sign-off command on A0 (`signoff run signoff/virtio_rx.toml -j 12 --record`): SIGNOFF PASS,
+28 checks passed and 6 not applicable. It then built B0 by its ECO, proved B0's netlist equal to
+A0's, held it to its budget and ran B0's whole sign-off run (`signoff run
+signoff/virtio_rx_b0.toml -j 12 --record`): SIGNOFF PASS, 29 checks passed and 5 not applicable.
+`make signoff` took 14,091 s and ended with exit 2, because the read-back of the Liberty views
+failed on one arc in each revision (`rx_axis_tvalid` hold at SS, 5.5 ps over the 5 ps tolerance);
+that miss stands in [signoff/pending](signoff/pending). Every other project check passed,
+the clock trees' balance among them. Release 1.0 is not made (see the open items). The figures
+below come from that run; excerpts of its reports are in
+[runs/signoff_a0_excerpt.txt](runs/signoff_a0_excerpt.txt) and
 [runs/signoff_b0_excerpt.txt](runs/signoff_b0_excerpt.txt), and the run is recorded in
-[runs/clean_signoff.rst](runs/clean_signoff.rst). The floorplan of r25 pairs each staging
-slice's two halves across one channel and puts each scan chain's pins under its strip, which took
-the global route's overflow from 121 to 13 tracks
-([runs/r23_r25_staging_pairs_and_scan_pins.rst](runs/r23_r25_staging_pairs_and_scan_pins.rst)).
+[runs/clean_signoff.rst](runs/clean_signoff.rst). Against the layout of the previous release
+candidate (r25), this one keeps replays at a lowered park cap as the specification says, enables
+the line ring's clock gates through one AND behind `rx_axis_tvalid`, and balances the two clocks
+again at the end of the tree stage
+([runs/r27_r28_replay_fix_and_ring_select.rst](runs/r27_r28_replay_fix_and_ring_select.rst)).
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
 | target | specification | A0 | B0 | source |
 |---|---|---|---|---|
-| core clock | 640 ps at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup WNS +21.7 ps at SS (rx_axis_tvalid to a line ring clock gate), +102.7 ps at TT, +142.2 ps at FF | +20.9 ps at SS, +102.2 ps at TT, +141.3 ps at FF | sign-off, slack |
+| core clock | 640 ps at SS, 0.63 V, 100 C, 20 ps setup uncertainty, 5% OCV | setup WNS +25.2 ps at SS, +111.6 ps at TT, +149.9 ps at FF | +24.7 ps at SS, +110.2 ps at TT, +150.6 ps at FF | sign-off, slack |
 | control clock | 1,280 ps, synchronous 2:1 | met | met | sign-off, slack |
 | scan shift and capture | 10 ns | setup and hold met | met | sign-off, slack |
-| hold | 5 ps uncertainty (A0), 10 ps (B0), at SS and FF | worst +11.3 ps at FF, +23.5 ps at SS | worst +6.3 ps at FF, +18.5 ps at SS, with 10 ps uncertainty | sign-off, slack |
-| data and clock transition | 150 ps data (A0), 110 ps (B0); clock 90 ps | met, worst data pin 131.7 ps at SS | met against 110 ps, worst data pin 103.6 ps at SS | sign-off, electrical |
-| port budgets | 260, 290, 320 and 600 ps by interface | met; port registers within 25.2 ps of clk's mean arrival (limit 32) | met | sign-off, slack and clocks |
-| SLVT share | at most 35% of cells | 9.31% in the final netlist | same cells but 190 changed | scripts/slvt_share.py |
-| outline | 1.6:1 at 56% starting utilization; die at most 89,060 um², aspect 1.584 to 1.616 | die 89,059 um², core 371.8 x 232.5 um (1.5993), 56.08% at floorplan | same outline and pins (frozen check passed) | sign-off, goals; scripts/check_floorplan.py |
+| hold | 5 ps uncertainty (A0), 10 ps (B0), at SS and FF | worst +11.9 ps at FF, +25.8 ps at SS | worst +6.9 ps at FF, +20.8 ps at SS, with 10 ps uncertainty | sign-off, slack |
+| data and clock transition | 150 ps data (A0), 110 ps (B0); clock 90 ps | met, worst data pin 127.3 ps at SS | met against 110 ps, worst data pin 101.6 ps at SS | sign-off, electrical |
+| port budgets | 260, 290, 320 and 600 ps by interface | met; port registers within 30.1 ps of clk's mean arrival (limit 32) | met, 30.1 ps | sign-off, slack and clocks |
+| SLVT share | at most 35% of cells | 9.08% in the final netlist | same cells but 262 changed | scripts/slvt_share.py |
+| outline | 1.6:1 at 56% starting utilization; die at most 89,060 um², aspect 1.584 to 1.616 | die 89,059 um², core 371.8 x 232.5 um (1.5993), 56.11% at floorplan | same outline and pins (frozen check passed) | sign-off, goals; scripts/check_floorplan.py |
 | pin edges, layers, M7 reservation | as the plan | pass; every third M7 track blocked; in the LEF 1,959 reserved tracks open, least 86.8% of the height | as A0 | scripts/check_floorplan.py, scripts/check_views.py |
-| static IR drop | under 3% per rail | VDD 1.65% (11.6 mV), VSS 2.62% (18.4 mV, at the request queue's register file) | the same | sign-off, ir |
+| static IR drop | under 3% per rail | worst rail 2.62% (18.3 mV) | the same | sign-off, ir |
 | throughput | at least 990 beats per 1,000 cycles | 1,000 with 16 contexts parked | same RTL | sign-off, bench and goals |
 | hit to AW | at most 8 cycles | 8 | same RTL | sign-off, bench and goals |
-| size | about 80,000 placed instances (estimate) | 94,459 synthesized cells; 132,374 cells and macros in layout and 15,659 taps; planned size corrected to the measured 133,203 cells and macros of r22 | 132,456 cells and macros | sign-off, size; runs/sizing_contexts.rst |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs, 25.8 s of simulation together; lines 99.3%, branches 99.0%; 29 of 30 and 19 of 20 mutants caught | same RTL | sign-off, bench, coverage, mutants |
-| scan | 32 chains, each in one clock domain | 32 chains, 30,851 flops, every chain shifts | registers frozen | scripts/scan_shift.py |
+| size | about 80,000 placed instances (estimate) | 95,213 synthesized cells; 126,008 placed cells (sign-off count); planned size at r22 133,203 cells and macros | 126,174 placed cells | sign-off, size; runs/sizing_contexts.rst |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; coverage passes; 96.7% of mutants (29 of 30) and 100% in control logic | same RTL | sign-off, bench, coverage, mutants |
+| scan | 32 chains, each in one clock domain | 32 chains, 30,857 flops, every chain shifts | registers frozen | scripts/scan_shift.py |
 | control outputs after reset | none unknown in a four-state simulation | 0 unknown of 13 outputs (40 samples) | registers frozen | scripts/xprop_reset.py |
-| clock trees | mean insertion of clk and ctrl_clk within 10 ps | 9.5 ps at the slow corner; **12.1 ps at the fast corner, pending** | tree frozen | scripts/clock_balance.tcl |
-| DRC, LVS | no class of error beyond a stock block's | DRC passes on the 183 windows of 912 that the run draws (128,045 markers in 14 rules that stock blocks break too, not judged); LVS passes | DRC and LVS pass | sign-off, drc and lvs |
-| equivalence | final netlist equal to the RTL; B0 equal to A0 | sign-off equiv passes; own proof EQUIVALENT in 63 s | `make b0-equiv` EQUIVALENT register by register with every port | sign-off, equiv; make equiv, b0-equiv |
-| B0 ECO | at most 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | | 190 of 132,374 instances changed (0.14%), 4.8 um² of hold buffers (0.02%), no register moved or resized, 2 rounds | make b0-budget, [runs/b0_eco_rounds.rst](runs/b0_eco_rounds.rst) |
-| hand-off views | LEF and Liberty agree with the layout | GDS, netlist, SDC, SPEF, LEF and the FF Liberty pass; **slow Liberty: one arc 6.4 ps off, pending** | **slow and fast Liberty: four arcs 5.0 to 6.4 ps off, pending**; the rest pass | scripts/check_views.py |
-| power | macros at 3 and 1 mW | 215.9 mW in the workload at TT | 215.9 mW | sign-off, power |
+| clock trees | mean insertion of clk and ctrl_clk within 10 ps | 0.7 ps at SS, -0.5 ps at FF | tree frozen | scripts/clock_balance.tcl |
+| DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass | DRC and LVS pass | sign-off, drc and lvs |
+| equivalence | final netlist equal to the RTL; B0 equal to A0 | sign-off equiv passes; own proof EQUIVALENT | `make b0-equiv` EQUIVALENT register by register with every port | sign-off, equiv; make equiv, b0-equiv |
+| B0 ECO | at most 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | | 262 instances changed (0.21%: 166 added, 96 resized, none moved), 9.7 um² of hold buffers (0.05%), 2 rounds | make b0-budget, [runs/b0_eco_rounds.rst](runs/b0_eco_rounds.rst) |
+| hand-off views | LEF and Liberty agree with the layout | GDS, netlist, SDC, SPEF, LEF and the FF Liberty pass; **slow Liberty: rx_axis_tvalid hold 5.5 ps off, pending** | **the same arc, pending**; the rest pass | scripts/check_views.py |
+| power | macros at 3 and 1 mW | 217.3 mW in the workload at TT | 217.3 mW | sign-off, power |
 
 ## Using the repository
 
@@ -71,6 +71,7 @@ runs each step. The repository copies no kit file; the flow reads the kit where 
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow through detailed routing, the floorplan check, the early sign-off run on the placed design, the flow gate and equivalence ([doc/ci.rst](doc/ci.rst)) |
 | `tb/run_bench.sh` | builds the testbench and runs its 12 runs |
+| `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select) and the directed run `+test=replay_count`, from tests/inside; the sign-off bench reaches no signal inside the design |
 | `make synth`, `make floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage restarts only when the content of its inputs changed |
 | `make views`, `make views-b0` | hand-off views of A0 (`build/virtio_rx/views`) and B0 (`build/virtio_rx/b0_views`): GDS, LEF with the reserved M7 tracks open, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode; none is committed, so rebuild them with these targets after `make signoff` or the flow |
 | `make check-views`, `make check-views-b0` | read each views folder back against its DEF and the block's own timing (scripts/check_views.py) |
@@ -91,29 +92,25 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 
 ## Open items
 
-- B0's sign-off run failed only its record check, for want of a B0 row in `runs/signoff.csv`;
-  B0 is signed off only after a run that records it.
 - Release 1.0 is not made. The sign-off command refuses `--release` together with `--record`, so
   the clean `make signoff` ran both configurations without the release bars, and a release run of
-  each (about two and a quarter hours each, one after the other) has not been run. The candidate
-  is the layout of commit `f2764eb`; no tag is set.
-- The RTL drops replays at the park cap when PARK_CAP is lowered below the number of contexts
-  already parked on a queue, which the specification forbids. The run `test=park_cap_lower`
-  shows it and stays a listed miss outside the 12 bench runs. A fix that carries a replay flag to
-  the decision passed the bench in a scratch copy and needs a new layout and sign-off
-  ([doc/design_review.rst](doc/design_review.rst)). A second difference in the block budget's
-  count during a replay was found by reading and has no test.
-- The clock trees' mean insertion differs by 12.1 ps at the fast corner, over the plan's 10 ps;
-  the slack check, which times both clocks together, passes.
-- The Liberty views differ from the block's own timing by 5.0 to 6.4 ps on a few arcs, over the
-  read-back's 5 ps tolerance.
-- The global route still has 7 tracks over the adjusted capacity at detailed routing (13 at the
-  first global route), at the east end of the staging row and at the region table's east column.
-- The mutant `~sweep_last` survives in the sign-off mutants check; an own proof
-  (scripts/sweep_mutant_proof.py) shows it changes no output the block uses, with one step argued
-  from the RTL. The bench now catches `check_full_next`, by the record port's rate that the
-  interface specification states; the A0 run of `make signoff` used the bench before that change
-  (29 of 30 and 19 of 20), and the function checks on commit `9acd168` caught 29 of 30 and 20 of 20.
+  each has not been run; the release bars also want nothing open, and the Liberty read-back row
+  is open. The candidate is the layout of commit `2e86eda`; no tag is set.
+- A second difference, in the counts while a replay is in flight, was found by reading. The
+  directed run `test=replay_count` reaches that window for the park cap, where the RTL drops with
+  reason 5 as specified, but no delay that it tries places a new miss in the window for the
+  staging budget. It fails on that phase and stays a listed miss outside the 12 bench runs
+  ([doc/design_review.rst](doc/design_review.rst)).
+- A line ring select that is wrong only while no beat is accepted loads a ring line that holds
+  no live beat, so no port shows it. Only the check that reads the register, which builds with
+  `BENCH_INSIDE=1`, catches such a fault (run record of r27 and r28).
+- The slow Liberty views ask 5.5 ps more hold at `rx_axis_tvalid` than the block gives, over the
+  read-back's 5 ps tolerance, in both revisions; the cause was not traced.
+- The global route ends with 25 tracks over the adjusted capacity in r28 (13 in r25), and detailed
+  routing starts with 6 to 8; the router closes them with no violation.
+- The mutant `~sweep_last` survives in the sign-off mutants check of the clean `make signoff`
+  (29 of 30 caught, all 20 in control logic); an own proof (scripts/sweep_mutant_proof.py) shows
+  it changes no output the block uses, with one step argued from the RTL.
 - NUM_CONTEXTS stays 32, while 28 is the smallest setting that holds both throughput figures
   ([runs/sizing_contexts.rst](runs/sizing_contexts.rst)); the change is left for after the release.
 - The stress runs draw their port stalls at random every cycle, so any change of the bench's
