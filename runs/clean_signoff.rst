@@ -54,5 +54,5 @@ most 12, and 15 places where the bench read signals inside the design), and the 
 mutant checks could not build the bench. It was stopped; commit ``2e86eda`` moved the lowered-cap
 case into the ``park_wrap`` run and the register checks into ``tests/inside``, and
 ``signoff run signoff/virtio_rx.toml -j 4 --only lock,design,bench`` passed on it before this run.
-Commits after ``2e86eda`` change documents and the dispatch of ``test=replay_count``, which no
-sign-off run builds.
+Commits after ``2e86eda`` change documents and one line of the bench that dispatches
+``test=replay_count``, a run that no sign-off run runs.
