@@ -137,3 +137,29 @@ b0-equiv: $(B0_EQUIV_GOLDEN) $(B0_EQUIV_NETLIST)
 	  grep -E 'Verdict|diagnosis' run.log | head -n 12; \
 	  echo "b0-equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  exit $$status
+
+# One port's worst hold path in the views read-back's timer (OpenROAD) and in laypnr, which writes the
+# views' Liberty, with the arcs of named cells; each log ends in build/.../checks/hold_trace
+TRACE_PORT ?= rx_axis_tvalid
+TRACE_CLOCK ?= clk
+TRACE_CORNER ?= slow
+TRACE_VIEWS ?= $(BUILD)/views
+TRACE_CELLS ?=
+TRACE_FROM_PIN ?= B2
+TRACE_TO_PIN ?= Y
+TRACE_DIR ?= $(BUILD)/checks/hold_trace
+
+.PHONY: hold-trace
+hold-trace: $(TRACE_VIEWS)/$(DESIGN).sdc
+	@mkdir -p $(TRACE_DIR)
+	@for timer in $(OPENROAD) $(LAYPNR); do \
+	  log=$(TRACE_DIR)/$(TRACE_PORT)_$(TRACE_CORNER)_$$(basename $$timer).log; \
+	  echo "hold-trace: $(TRACE_PORT) at $(TRACE_CORNER) in $$timer, log in $$log"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$(TRACE_CORNER) NETLIST=$(TRACE_VIEWS)/$(DESIGN).v \
+	    SPEF_FILE=$(TRACE_VIEWS)/$(DESIGN)_$(TRACE_CORNER).spef SDC_FILE=$(TRACE_VIEWS)/$(DESIGN).sdc \
+	    PORT='$(TRACE_PORT)' CLOCK=$(TRACE_CLOCK) CELLS='$(TRACE_CELLS)' FROM_PIN=$(TRACE_FROM_PIN) TO_PIN=$(TRACE_TO_PIN) \
+	    WORK_DIR=$(TRACE_DIR)/$$(basename $$timer) \
+	    $$timer -no_init -exit scripts/port_hold_path.tcl > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  grep -q '^port_hold_path: done' $$log || { echo "hold-trace: $$log did not finish"; exit 1; }; \
+	  grep -m 1 'data arrival time' $$log; grep -m 1 'slack (' $$log; \
+	done
