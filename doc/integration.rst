@@ -10,10 +10,13 @@ These notes give what you need to place, connect and time either revision.
 The port behaviour is in the *virtio_rx interface*, and the derivation of every budget
 here is in the *virtio_rx design plan*.
 
-The figures come from run r22 unless a row says otherwise.
-r22 is the layout of the RTL of commit ``7ddf93f`` with the flow of commit ``c6aa368``,
-signed off by ``signoff run signoff/virtio_rx.toml -j 6 --record`` (SIGNOFF PASS).
-The next clean run replaces them.
+The views of release 1.0 come from the layout that the release ``make signoff`` of commit
+``7bcd774`` built (the layout of run r28, which the clean ``make signoff`` of commit ``2e86eda``
+built too); the run is recorded in ``runs/release_1_0.rst``.
+A table or sentence that names release 1.0 gives that layout's figures.
+The others come from run r22, the layout of the RTL of commit ``7ddf93f`` with the flow of
+commit ``c6aa368``, and say so; the outline, pins, budgets, grid and modes did not change
+after it, while cells, wires and tree did.
 
 Views
 -----
@@ -105,6 +108,25 @@ The view lets ``dma_wdata[255]`` change 6.4 ps earlier than the block does, so y
 check on that output is pessimistic by as much.
 Only six ports were read back, so other ports may hold misses of the same kind.
 
+On the layout of release 1.0 (the clean ``make signoff`` of commit ``2e86eda`` and the release
+runs of commit ``7bcd774``, the same layout), the early output passes and one hold arc misses:
+the SS view asks 259.4 ps of hold at ``rx_axis_tvalid`` where the block's own timing needs 253.9 ps
+(5.4 ps over the 5 ps tolerance), in both revisions.
+``make hold-trace TRACE_CELLS=_121997_`` times the worst hold path from the port in both timers
+(``scripts/port_hold_path.tcl``).
+The router, which writes the views, needs 259.37 ps there, the view's own figure, so the writer
+reproduces its timer.
+The two timers part only at the last cell, the AO32x1 ``_121997_`` into
+``u_rx_ingress.pkt_len[3]``: with 0.53 fF of load, below the first load of its tables
+(0.72 fF), the router gives its B2 to Y fall an early delay of 12.6 ps before the 0.95 derate and
+OpenROAD 18.0 ps, while their late delays agree (18.8 and 18.6 ps).
+``csr_arvalid`` (4.0 ps) parts at an AO32x1 with a load of the same size, and the
+``dma_wdata[255]`` case above at an OAI22x1, so the pattern is the router's early delay of
+small-load arcs.
+The view is pessimistic by these amounts: your tile reads up to 5.4 ps more hold need at
+``rx_axis_tvalid`` than the block has.
+The row stays in ``signoff/pending``, since no step after the writer changes the writer's timer.
+
 B0's views read back as A0's do once the check takes B0's hold uncertainty of 10 ps.
 B0's SDC gives 5 ps a clock and then 10 ps on all clocks, and the read-back of that clean run
 kept the first, so every hold figure of the block read 5 ps above the view; the read-back now
@@ -146,15 +168,15 @@ Both clocks carry 20 ps of setup uncertainty, and 5 ps of hold uncertainty in A0
 In shift and capture both clock pins are driven at 10 ns.
 
 =================================  ==============  ==============  ==========
-mean insertion delay (r22)         SS              FF              limit
+mean insertion (release 1.0)       SS              FF              limit
 =================================  ==============  ==============  ==========
-``clk``                            367.9 ps        215.4 ps
-``ctrl_clk``                       366.3 ps        220.6 ps
-difference, ``clk`` less ctrl      1.6 ps          -5.2 ps         10 ps
+``clk``                            375.0 ps        225.0 ps
+``ctrl_clk``                       374.3 ps        225.6 ps
+difference, ``clk`` less ctrl      0.7 ps          -0.5 ps         10 ps
 =================================  ==============  ==============  ==========
 
-The table is ``make clock-balance`` on the final layout of r22, timed with each
-corner's parasitics.
+The table is ``make clock-balance`` on the final layout of release 1.0, timed with each
+corner's parasitics (on r22: 1.6 ps at SS and -5.2 ps at FF).
 
 Port timing
 -----------
@@ -165,8 +187,8 @@ the register whose arrival stands nearest the clock's mean insertion delay.
 The flow chooses that register again on the routed wires, and sign-off chooses it afresh
 on the final layout at each corner.
 For the tile this means that the registers that launch into the block and capture from
-it are taken as clocked at the block's mean insertion delay, about 368 ps after the clock
-pin at SS on r22.
+it are taken as clocked at the block's mean insertion delay, about 375 ps after the clock
+pin at SS on release 1.0.
 Clock the tile's neighbouring registers that late, or take the difference from the
 budgets below.
 The Liberty views count from the clock pin, so a tile timed with them sees the insertion
@@ -187,12 +209,17 @@ scan, functional mode        ``scan_in``, ``scan_out``         clk         192 p
 scan and test, test modes    all ports but the clocks          10 ns       3,000 ps
 ===========================  ================================  ==========  ===========
 
-==========  ==============================================================  ============
-clock       reference register on r22                                       ports on it
-==========  ==============================================================  ============
-clk         ``u_translation_unit.u_context_array.g_field[4].host_q[12]``    969
-ctrl_clk    ``u_csr.command_toggle``                                        116
-==========  ==============================================================  ============
+==========  ======  =====================================================  ============
+clock       corner  reference register on release 1.0                      ports on it
+==========  ======  =====================================================  ============
+clk         SS      ``u_retire.u_used_fifo.g_entry[3].stored[27]``         968
+clk         FF      ``u_dma_engine.g_beats[31].stored_first[4]``           968
+ctrl_clk    SS      ``u_csr.args[233]``                                    115
+ctrl_clk    FF      ``u_csr.w_data[23]``                                   115
+==========  ======  =====================================================  ============
+
+The names are those of the sign-off run's functional SDC as it resolved them at each corner
+(``effective.sdc`` of the A0 release run).
 
 The reference registers are chosen on each layout, so their names change from run to
 run.
@@ -223,7 +250,7 @@ r22's outline, one a chain from west to east.
 ``scan_in[i]`` stands at a quarter of strip i and ``scan_out[i]`` at three quarters, on
 the nearest free M5 track, and the clocks, resets, test controls and the control port
 take the free tracks between them.
-This placement comes in with the next run.
+Release 1.0 has this placement (it came in with run r23).
 On r22 the 64 scan pins stood in two groups under the west half of the south edge.
 
 The block routes signals on M1 to M7, and M8 and M9 inside it carry only its power mesh.
@@ -251,11 +278,11 @@ reserved tracks across the block (r22)     1,959 of 5,877
 least share under the flow's blockages     82.7% of the block's height (r22)
 M7 width, spacing, wide spacing            0.032 um, 0.032 um, 0.072 um
 open width of a reserved track in the LEF  0.096 um, strips 0.096 um wide
-reserved tracks clear over the whole       1,605 of 1,959 (r22)
-height, with spacing
-least share of a track clear, with         84.3% of the block's height (r22)
-spacing
-block shapes obstructed at true size       1,912 (r22)
+reserved tracks clear over the whole       1,605 of 1,959 (r22), 1,646 of 1,959
+height, with spacing                       (release 1.0)
+least share of a track clear, with         84.3% of the block's height (r22 and
+spacing                                    release 1.0)
+block shapes obstructed at true size       1,912 (r22), 1,653 (release 1.0)
 =========================================  ====================================
 
 The r22 figures are those that ``scripts/lef_open_tracks.py`` printed on r22's LEF and
@@ -264,8 +291,8 @@ The flow blocks each reserved track for the block's router over at least 82.7% o
 height, and the block's metal leaves more of it clear.
 The script's measure of a track's clear share keeps the block's metal at its spacing, so it
 reads lower than the read-back, which counts only metal on the track (86.8%).
-A bus that crosses the block on M7 can use the 1,605 clear tracks.
-The other 354 are broken at the stacks and the register file's straps, and M8 above them
+A bus that crosses the block on M7 can use the 1,646 clear tracks of release 1.0.
+The other 313 are broken at the stacks and the register file's straps, and M8 above them
 is obstructed, so a bus cannot cross the block on them.
 The strips' design-rule width has not been tried with a tile router, so see on the tile's
 first route that its buses take the reserved tracks beside the strips.
@@ -295,12 +322,14 @@ to these bump points share the 3%.
 ==============  =====================  ================================
 rail            block's own drop       left for the tile at the bumps
 ==============  =====================  ================================
-VDD             1.57% (11.0 mV)        1.43%
-VSS             2.67% (18.7 mV)        0.33%
+VDD             1.66% (11.6 mV)        1.34%
+VSS             2.62% (18.3 mV)        0.38%
 ==============  =====================  ================================
 
-The drops are r22's sign-off, on its workload at TT, where the block draws 216.5 mW.
-Both are worst at the request queue's register file.
+The drops are the A0 release run's, on its workload at TT, where the block draws 217.3 mW
+(r22: 1.57% and 2.67%).
+VSS is worst at the request queue's register file, VDD at a clock buffer of the region table's
+north-east macro (x 306.6 um, y 227.1 um).
 The VSS share left for the tile is small, so feed VSS to this block from bumps with
 little grid between them and the points above.
 The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64, on top of
@@ -325,15 +354,15 @@ Clock gates take ``scan_en`` as test enable.
 In test mode the reset pins drive the resets directly, past the synchronisers.
 
 ================================  ====================================
-chains on r22                     flops
+chains on release 1.0             flops
 ================================  ====================================
-31 chains on ``clk``              983 each, 970 in chain 31
+31 chains on ``clk``              983 each, 976 in chain 31
 1 chain on ``ctrl_clk``           391, chain 21
-all chains                        30,851
+all chains                        30,857
 ================================  ====================================
 
 The longest chain shifts in 9.83 us at 100 MHz.
-Which chain holds the ``ctrl_clk`` flops follows from the next run's stitch.
+``make scan-shift`` shifted every chain of the release 1.0 netlist in the release run.
 
 Resets
 ------
@@ -394,20 +423,21 @@ SDC in the views                   functional mode        one file a mode, with
 =================================  =====================  =====================
 
 =============================================  =============================================
-B0 on r22                                      figure
+B0 of release 1.0                              figure
 =============================================  =============================================
-instances changed (``make b0-budget``)         310 of 133,203 (0.23%): 148 buffers added,
-                                               161 cells resized, 1 register moved one site
-added buffer area                              8.7 um² (0.04% of cell area)
-worst data transition after the ECO            104.5 ps (``make b0``)
-setup WNS, SS                                  +22.5 ps
-worst hold, FF, 10 ps uncertainty              +6.3 ps
+instances changed (``make b0-budget``)         262 of 126,030 (0.21%): 166 hold buffers
+                                               added, 96 cells resized, none moved
+added buffer area                              9.7 um² (0.05% of cell area)
+worst data transition                          101.6 ps at SS, limit 110 ps
+setup WNS, SS                                  +24.7 ps
+worst hold, FF, 10 ps uncertainty              +6.9 ps
+B0 netlist against A0's (``make b0-equiv``)    EQUIVALENT, register by register
 =============================================  =============================================
 
-The timing rows are B0's sign-off slack check on r22 (``signoff run
-signoff/virtio_rx_b0.toml -j 3 --only slack,electrical,frozen,clocks``), whose electrical
-and frozen checks passed too.
-B0 has had no whole sign-off run on r22.
-The register moved on r22 led the ECO to lock every held cell through its repair from
-commit ``b20862e`` on, so the next run's B0 is expected to move none.
-``make b0-equiv`` and the read-back of B0's views have not yet run on any layout.
+The figures are B0's release run (``signoff run signoff/virtio_rx_b0.toml -j 12 --release``,
+SIGNOFF PASS, its frozen check among the passes) and the own checks of the same
+``make signoff``; ``runs/b0_eco_rounds.rst`` gives the ECO's rounds.
+The read-back of B0's views passes but for the same slow Liberty hold arc at
+``rx_axis_tvalid`` as A0's (Read-back of the views).
+On r22 the ECO changed 310 instances and moved one register by a site; from commit
+``b20862e`` on it locks every held cell through its repair, and it moved none on release 1.0.
