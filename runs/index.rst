@@ -302,9 +302,20 @@ A run that decided something has a record in this folder.
      - 0
      - 20,750
      - :doc:`r27_r28_replay_fix_and_ring_select`
+   * - r29
+     - as r28; trial: staging read registers held east of the row, not kept
+     - detailed route, route report
+     - +13.0
+     - 0
+     - +10.5
+     - 61
+     - 0
+     - not read
+     - :doc:`release_1_0`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are
 recorded in :doc:`b0_eco_rounds`.
-The clean ``make signoff`` of commit ``f2764eb``, whose layout equals r25's, is recorded in
-:doc:`clean_signoff`.
+The clean ``make signoff`` of commit ``2e86eda``, whose layout equals r28's, is recorded in
+:doc:`clean_signoff`, and the release runs of commit ``7bcd774`` on the same layout, with the
+r29 trial, in :doc:`release_1_0`.
