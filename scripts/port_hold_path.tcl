@@ -1,12 +1,4 @@
-# Worst hold path from one input port of the final netlist, as the views read-back times it
-#
-# Reads the kit's cells and macros at one corner, the final netlist, the corner's SPEF and the views'
-# SDC with the set_driving_cell lines left out, gives the port an input delay of zero on its clock,
-# and reports the worst hold path from it with the arcs of one named cell. Run it in the timer of the
-# read-back and in the timer that wrote the views to see where the two part.
-#
-# Environment: PLATFORM_DIR, CORNER (slow or fast), NETLIST, SPEF_FILE, SDC_FILE, PORT, CLOCK, WORK_DIR,
-# and CELLS (optional, instances whose arcs are listed between the pins FROM_PIN and TO_PIN).
+# Worst hold path from one input port
 
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -16,6 +8,7 @@ proc need {name} {
   return $::env($name)
 }
 
+# Read the kit and the final netlist at one corner
 set platform [need PLATFORM_DIR]
 set corner [need CORNER]
 set code [dict get {slow SS fast FF} $corner]
@@ -37,7 +30,7 @@ read_verilog [need NETLIST]
 link_design virtio_rx
 read_spef [need SPEF_FILE]
 
-# The views' SDC without the ports' driving cells, as the views were written
+# Drop the ports' driving cells, as the views were written
 set sdc [open [need SDC_FILE]]
 set text [read $sdc]
 close $sdc
@@ -64,6 +57,7 @@ source $copy
 set_propagated_clock [all_clocks]
 puts "port_hold_path: $corner, $dropped set_driving_cell lines left out"
 
+# Report the path and the named cells' arcs
 set port [get_ports [need PORT]]
 unset_input_delay $port
 set_input_delay 0 -clock [get_clocks [need CLOCK]] $port

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Short excerpt of one sign-off run: its summary lines and main figures
-
-Reads the console output of a run (a make log may hold several runs; the run is found by its
-configuration's name) and the run's report.json, and writes the check lines, the verdict line and
-a few figures. The excerpt files in runs/ are written by this script.
-"""
+"""Short excerpt of one sign-off run"""
 
 import argparse
 import json
