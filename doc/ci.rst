@@ -85,25 +85,27 @@ matches nothing, and lists the fast hold slack and the supply pins as pending.
 Run times
 ---------
 
-``.ci/run`` was run once on a clean clone of commit ``fdbd0c2``, with an empty ``HOME``, in a
-build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, sign-off checks on 8 cores), while
-a whole sign-off run on four cores loaded the machine. It passed every step in 42 minutes. The
-clone had no locked limits beside it, so the lock check was not applicable there.
+``.ci/run`` was run on a clean clone of commit ``cfc688d`` (release 1.0), with an empty
+``HOME``, in a build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, the function checks
+on 7 cores beside the layout steps). It passed every step in 980 s, within the 30 minutes that
+CI aims at. The lock check compared the project with the locked limits beside the clone. The
+layout that it routed equals the release layout, DEF for DEF.
 
 =====================  ========  ============================================================
 Step                   Time      Result
 =====================  ========  ============================================================
 ``tools``              1 s       four version lines
-``function``           1,306 s   bench 12 of 12 runs (48 s of simulation), coverage passes,
-                                 mutants 29 of 30 and 19 of 20 caught
-``synth``              37 s      95,657 cells, SLVT 9.16%
-``route``              489 s     routed with no router violation
-``check-floorplan``    15 s      passed
-``early``              611 s     lock, placement, exceptions, constrained and sdc passed
-``flow-gate``          12 s      passed with setup -27.95 ps at the slow corner under the
-                                 pending row for setup; hold +24.4 ps (slow), +11.7 ps (fast)
-``equiv``              50 s      EQUIVALENT (exit 0)
+``function``           978 s     lock, design, bench 12 of 12 runs, coverage passes, mutants
+                                 29 of 30 and 20 of 20 caught (``~sweep_last`` survives)
+``synth``              18 s      95,235 cells, SLVT 9.07%
+``route``              323 s     routed with no router violation
+``check-floorplan``    8 s       passed
+``early``              339 s     lock, placement, exceptions, constrained and sdc passed
+``flow-gate``          14 s      passed: setup +11.76 ps (slow) and +142.33 ps (fast), hold
+                                 +25.85 ps (slow) and +12.30 ps (fast), in the route report
+``equiv``              28 s      EQUIVALENT (exit 0)
 =====================  ========  ============================================================
 
-The run takes longer than the 30 minutes that CI aims at, mostly in the mutant check (about 22
-minutes) and the early run.
+The function checks run beside the layout steps and end last, so they set the run's time.
+The route report's setup figure is the flow's own extraction on ``5_route.odb``; sign-off reads
++25.2 ps at SS on the final layout.

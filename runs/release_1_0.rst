@@ -16,6 +16,12 @@ both sign-off runs read the same figures to the last digit (setup 0.025186 ns at
 sign-off run uses. The release runs compare their figures with ``runs/signoff.csv`` (the record
 check) and cannot write it.
 
+``make route-report`` on this run's routed database, and the flow gate of a local ``.ci/run``
+on commit ``cfc688d`` whose routed DEF equals it, read setup +11.76 ps at SS and hold +12.30 ps at
+FF. The run record of r28 gives +20.1 ps and +12.3 ps for the same layout; the setup difference
+in the route report between the two sessions was not traced. Sign-off's figure, +25.2 ps, is the
+same in both.
+
 Revision A0
 -----------
 

@@ -131,5 +131,8 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   sign-off and is left for after release 1.0.
 - The stress runs draw their port stalls at random every cycle, so any change of the bench's
   timing gives them other traffic, and which mutants they catch can change with it.
-- CI (`.ci/run`) passed in 1,518 s on commit `7bcd774`, within the 30 minutes it aims at; it was
-  not timed locally this session ([doc/ci.rst](doc/ci.rst)).
+- CI (`.ci/run`) passed in 980 s on a clean clone of commit `cfc688d` with an empty `HOME`,
+  within the 30 minutes it aims at ([doc/ci.rst](doc/ci.rst)).
+- The route report reads setup +11.76 ps at SS on the release layout, where r28's record gave
+  +20.1 ps for the same layout; the difference between the two sessions was not traced
+  (sign-off reads +25.2 ps in both).
