@@ -18,8 +18,11 @@ check) and cannot write it.
 
 ``make route-report`` on this run's routed database, and the flow gate of a local ``.ci/run``
 on commit ``cfc688d`` whose routed DEF equals it, read setup +11.76 ps at SS and hold +12.30 ps at
-FF. The run record of r28 gives +20.1 ps and +12.3 ps for the same layout; the setup difference
-in the route report between the two sessions was not traced. Sign-off's figure, +25.2 ps, is the
+FF. Its worst setup endpoints are the line ring's clock gate enables
+(``u_rx_ingress.g_ring[3].u_ring_gate.u_icg/ENA`` +11.3 ps, ``g_ring[1]`` +14.5 ps, in the
+router's timing on the route report's parasitics). The run record of r28 gives +20.1 ps and
++12.3 ps for the same layout, with the ring gate enables at +22.9 ps; the setup difference in the
+route report between the two sessions was not traced. Sign-off's figure, +25.2 ps, is the
 same in both.
 
 Revision A0
