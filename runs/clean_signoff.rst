@@ -45,6 +45,9 @@ B0's whole sign-off run with ``--record`` ended in SIGNOFF PASS, 29 checks passe
 applicable, frozen 6 of 6 among the passes (``runs/signoff_b0_excerpt.txt``): setup +24.7 ps at
 SS, hold +6.9 ps at FF with 10 ps uncertainty, worst data transition 101.6 ps against 110 ps.
 ``make signoff`` ended with exit 2, listing check-views and check-views-b0 as failed.
+The read-back miss was traced on the same layout in the release runs of commit ``7bcd774``
+(:doc:`release_1_0`): the view equals the router's own timing, which parts from the read-back's
+timer at one small-load AO32x1.
 
 False start
 -----------
