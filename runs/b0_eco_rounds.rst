@@ -27,11 +27,10 @@ round  added  resized  moved  removed  setup SS    hold SS      hold FF      wor
 2      166    96       0      0        +10.1 ps    +20.9 ps     +7.3 ps      101.6 ps
 =====  =====  =======  =====  =======  ==========  ===========  ===========  ==================
 
-Round 1 resized 33 cells for transition (``RSZ-0039``) and 63 for timing (``RSZ-0132``), and added
-166 hold buffers (``RSZ-0032``). The repair's own first reading, on its selective extraction
-without couplings, found no hold miss (``RSZ-0033``) and +7.3 ps at FF, where the script's full
-extraction of round 0 reads -25.8 ps; the buffers went to the 247 endpoints that the router pads
-when they meet hold narrowly (``RSZ-9495``). Round 2 changed nothing, so the rounds ended there.
+Round 1 resized 33 cells for transition and 63 for timing, and added 166 hold buffers. The
+repair's own first reading, on its selective extraction without couplings, found no hold miss
+and +7.3 ps at FF, where the script's full extraction of round 0 reads -25.8 ps; the buffers went
+to the 247 endpoints that the router pads when they meet hold narrowly. Round 2 changed nothing, so the rounds ended there.
 Setup at SS fell from +21.4 ps to +10.1 ps in the ECO's own timing; B0's sign-off run reads
 +24.7 ps (below), and sign-off's figures are the ones that count.
 

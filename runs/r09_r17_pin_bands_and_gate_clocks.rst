@@ -182,10 +182,8 @@ Revision B0 on r16
 ``make b0`` ran the ECO on r16's final database in 2 minutes 44 seconds on four threads. Under the
 B0 rules the database had 119 pins over the limits (112 transition violations at 110 ps) and a
 hold slack of +6.1 ps with 10 ps of uncertainty. One round resized 112 cells, added 7 buffers for
-transition and 344 hold buffers, and kept the round::
-
-  [INFO RCX-0911] Round 1 kept: setup slack -22.532, total -2385.130, hold slack 6.069, pins at or
-  over limits 0.
+transition and 344 hold buffers, and kept the round, whose own timing read setup -22.5 ps
+(total -2,385 ps), hold +6.1 ps and no pin at or over a limit.
 
 ``make b0-budget``::
 

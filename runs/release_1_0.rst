@@ -98,9 +98,9 @@ The global route's overflow
 
 This run's global route ended with 25 tracks over the adjusted capacity on 25 gcell edges
 (M6 18, M2 4, M4, M5 and M7 one each), and the router then stopped its extra rounds at the sixth
-of 30 with ``GRT-9010``, which it prints when every edge over the adjusted capacity still has free
-tracks. After the repairs at global route, 8 edges remain going into detailed routing, which
-closes them with no violation. They lie over the staging row's east pair and in the 4 um strip
+of 30, as it does once every edge over the adjusted capacity still has free tracks. After the
+repairs at global route, 8 edges remain going into detailed routing, which closes them with no
+violation. They lie over the staging row's east pair and in the 4 um strip
 under it (x 214 to 231 um), over the channel mouths of the other pairs, over the region table's
 east column and at the line ring (y 96 um). Their nets are the staging read data and the mux
 outputs that run east from each slice's channel to the read data registers beside the DMA
@@ -108,7 +108,13 @@ engine, and line ring data. Global route alone on this run's tree database (``4_
 four threads, five runs) showed that 100 rounds in place of 30 end at the same sixth round with
 the same 25 tracks, and that a region adjustment on M6 over the macros is no remedy: it cuts
 capacity further on top of the layer's own (at 0.1 and at 0 on M6, and at 0.1 on M6 and M7, it
-left 1,936 to 1,968 tracks over). Neither was kept.
+left 1,936 to 1,968 tracks over). Two more such runs showed that the residue follows the
+router's rule for ending its rounds rather than the demand: with its early end turned off and
+100 rounds it ended at the same sixth round with the same 25 tracks, and with layer adjustments graded from
+0.35 on M2 to 0.15 on M6 and M7 in place of 0.25 on every layer, which gave M6 14% more capacity,
+it ended with 30 tracks over, 18 of them still on M6. At every end the router counted 0 edges
+short of tracks, so each edge over the adjusted capacity still had free tracks. None of these
+settings was kept.
 The plan fixes the staging row at y 4 to 88 um, so the strip under it cannot grow.
 
 One trial run of the flow to detailed routing (r29, four threads, from a copy of commit

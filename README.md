@@ -112,9 +112,10 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   the same way by 4.0 ps, within the tolerance ([doc/integration.rst](doc/integration.rst)).
 - The global route ends with 25 tracks over the adjusted capacity (the router stops its rounds
   once every such edge has free tracks), and detailed routing starts with 8; the router closes
-  them with no violation. Zero is not reached: 100 rounds end the same, a region adjustment on
-  M6 over the macros only cuts capacity, and a trial that held the staging read registers east
-  of the row (r29) gave 61 and 42 ([runs/release_1_0.rst](runs/release_1_0.rst)).
+  them with no violation; no edge is short of tracks. Zero over the adjusted capacity is not
+  reached: more rounds, graded layer adjustments (14% more on M6) and a region adjustment end with
+  25, 30 and 1,936 tracks, and a trial that held the staging read registers east of the row (r29)
+  gave 61 and 42 ([runs/release_1_0.rst](runs/release_1_0.rst)).
 - A second difference, in the counts while a replay is in flight, was found by reading. The
   directed run `test=replay_count` reaches that window for the park cap, where the RTL drops with
   reason 5 as specified, but no delay that it tries places a new miss in the window for the
