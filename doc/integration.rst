@@ -111,7 +111,7 @@ Only six ports were read back, so other ports may hold misses of the same kind.
 On the layout of release 1.0 (the clean ``make signoff`` of commit ``2e86eda`` and the release
 runs of commit ``7bcd774``, the same layout), the early output passes and one hold arc misses:
 the SS view asks 259.4 ps of hold at ``rx_axis_tvalid`` where the block's own timing needs 253.9 ps
-(5.4 ps over the 5 ps tolerance), in both revisions.
+(5.4 ps apart, over the 5 ps tolerance), in both revisions.
 ``make hold-trace TRACE_CELLS=_121997_`` times the worst hold path from the port in both timers
 (``scripts/port_hold_path.tcl``).
 The router, which writes the views, needs 259.37 ps there, the view's own figure, so the writer

@@ -46,7 +46,7 @@ xprop             PASS, 0 unknown of 40 samples
 b0-impact         PASS
 clock-balance     PASS, 0.7 ps at SS and -0.5 ps at FF
 check-views       7 of 8 views pass; slow Liberty: ``rx_axis_tvalid`` hold 259.4 ps in the view
-                  against 253.9 ps in the block, 5.4 ps over a 5 ps tolerance, FAIL (pending)
+                  against 253.9 ps in the block, 5.4 ps apart (tolerance 5 ps), FAIL (pending)
 ================  =========================================================================
 
 Revision B0
@@ -56,7 +56,7 @@ Revision B0
 buffers added, 96 cells resized, nothing moved (:doc:`b0_eco_rounds`). ``make b0-equiv``:
 EQUIVALENT register by register with every port compared. ``make b0-budget``: PASS, 262
 instances changed (0.21%), 9.7 um² of hold buffers (0.05% of cell area). ``make check-views-b0``
-failed on the same slow Liberty arc as A0's, 5.4 ps over the tolerance (pending).
+failed on the same slow Liberty arc as A0's, 5.4 ps apart (pending).
 
 B0's whole run: SIGNOFF PASS under the release bars, 30 checks passed (frozen 6 of 6 and
 record 18 of 18 among them) and 4 not applicable (antenna, rebuilt, levels, faults);
@@ -85,7 +85,7 @@ read-back's timer, and in the router, which writes the views) was run on this la
 - The AO32x1's output load is 0.53 fF, below the first load of its delay tables (0.72 fF). The
   two timers agree on the late delay of that arc (18.83 and 18.62 ps before the derate for the
   first ``when`` condition) and part on the early one (12.62 and 17.97 ps).
-- ``csr_arvalid`` (4.0 ps over, within the tolerance) parts at an AO32x1 with 0.48 to 0.53 fF of
+- ``csr_arvalid`` (4.0 ps apart, within the tolerance) parts at an AO32x1 with 0.48 to 0.53 fF of
   load in the same way; the earlier ``dma_wdata[255]`` early miss of commit ``f2764eb`` parted at
   an OAI22x1 with a small load.
 

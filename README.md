@@ -69,7 +69,7 @@ virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 | DRC, LVS | no class of error beyond a stock block's | DRC and LVS pass | DRC and LVS pass | sign-off, drc and lvs |
 | equivalence | final netlist equal to the RTL; B0 equal to A0 | sign-off equiv passes; own proof EQUIVALENT | `make b0-equiv` EQUIVALENT register by register with every port | sign-off, equiv; make equiv, b0-equiv |
 | B0 ECO | at most 3% of instances, hold buffers under 7% of cell area, setup WNS not negative | | 262 instances changed (0.21%: 166 added, 96 resized, none moved), 9.7 um² of hold buffers (0.05%), 2 rounds | make b0-budget, [runs/b0_eco_rounds.rst](runs/b0_eco_rounds.rst) |
-| hand-off views | LEF and Liberty agree with the layout | GDS, netlist, SDC, SPEF, LEF and the FF Liberty pass; **slow Liberty: rx_axis_tvalid hold 5.4 ps over the 5 ps tolerance (pessimistic), pending, cause traced** | **the same arc, pending**; the rest pass | scripts/check_views.py, make hold-trace |
+| hand-off views | LEF and Liberty agree with the layout | GDS, netlist, SDC, SPEF, LEF and the FF Liberty pass; **slow Liberty: rx_axis_tvalid hold 5.4 ps off, over the 5 ps tolerance (pessimistic), pending, cause traced** | **the same arc, pending**; the rest pass | scripts/check_views.py, make hold-trace |
 | power | macros at 3 and 1 mW | 217.3 mW in the workload at TT | 217.3 mW | sign-off, power |
 
 ## Using the repository
