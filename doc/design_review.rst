@@ -183,6 +183,8 @@ Run ``test=replay_count`` parks one context of queue 2, resolves its key with no
 64-byte new miss of queue 2 at each delay from 0 to 40 cycles after the RESOLVE.
 The bench records the pick cycle of the replay and the E5 cycle of the new miss from the RTL's
 registers, and fails a phase in which no new miss decides between the two.
+It also fails every delay at which a new miss in the window decides other than the
+specification.
 The cap phase runs at a PARK_CAP of 1 and expects reason 5.
 At delays 10, 11 and 12 the new miss decided 1, 2 and 2 cycles after the replay's pick, and the
 RTL dropped it with reason 5, as the specification does.
@@ -194,16 +196,71 @@ A miss that enters after the pick sees the replay's park through the decisions a
 The budget phase holds 96 blocks on six parked 4 KB contexts, the replay's among them, and
 expects reason 6.
 The budget sum is taken at E4, one cycle after the ``held`` compare, so a miss deciding two cycles
-after the pick sees ``held_blocks`` without the replay's 16 blocks and would park.
-No delay from 0 to 90 placed the new miss in the window in this phase, so the difference in the
-budget is still not shown by a run, and the run fails on that phase.
-``tb/run_bench.sh +test=replay_count`` at commit 5389078 with the run added ended with one error,
-"replay_count: budget: no new miss of queue 2 decided while its replay was in flight", and the
-run is not among the bench runs.
-The run reads registers inside the design, which the sign-off bench may not, so it now stands in
+after the pick sees ``held_blocks`` without the replay's 16 blocks.
+
+In the first version of the run no delay from 0 to 90 placed the new miss in the window in this
+phase.
+``tb/run_bench.sh +test=replay_count`` at commit 5389078, and
+``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` at commit b421627, ended with one error,
+"replay_count: budget: no new miss of queue 2 decided while its replay was in flight".
+You can see the cause with ``+count_trace``, which prints the stream, the bind, the pick,
+``held_blocks`` and E3 to E5 in every cycle for 160 cycles after each RESOLVE.
+A context parks on its first beat, and the last filler (queue 7, 4 KB) was still streaming its
+128 beats when the RESOLVE was written.
+The new 64-byte packet of queue 2 waited behind those beats.
+At delay 0 the RESOLVE took effect in cycle 27730 and the replay was picked in cycle 27733,
+while the new packet bound only in cycle 27777, after the last beat of queue 7.
+At delay 40 it bound in cycle 111057, again 44 cycles after the pick.
+The cap phase parks a single 2 KB packet, whose beats end well before the RESOLVE, so the same
+delays reach the window there.
+
+The run now waits until the stream is idle after the fillers have parked and before the
+RESOLVE, and the new miss then binds at a fixed distance from the RESOLVE as in the cap phase.
+Three delays reach the window in the budget phase.
+
+=====  ======  ======  =================  ======================  ========  =============
+delay  bind    pick    new miss at E5     ``held_blocks`` at E4   RTL       specification
+=====  ======  ======  =================  ======================  ========  =============
+10     50617   50619   50620 (pick + 1)   96                      reason 6  reason 6
+11     52766   52767   52769 (pick + 2)   80                      parks     reason 6
+12     54927   54928   54930 (pick + 2)   80                      parks     reason 6
+=====  ======  ======  =================  ======================  ========  =============
+
+At delay 12 the bind holds the pick off by one cycle, because a new lookup enters the pipeline
+ahead of a replay.
+At delays 11 and 12 the RTL parks the new miss, which the specification drops with reason 6
+(*virtio_rx interface*, *Drops at a miss*).
+The replay then misses again and parks again, and ``held_blocks`` reaches 97, one block over the
+budget.
+Firmware later serves the new miss's request, so its buffer is written with 64 bytes where the
+model expects a drop.
+``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` on commit b421627 with the stimulus above
+ends with 4 errors.
+
+.. code-block:: text
+
+   replay_count: budget delay 10: new miss decided 1 cycles after the replay's pick with 96 blocks held at its E4, RTL reason 6, specification reason 6, at most 96 blocks held
+   replay_count: budget delay 11: new miss decided 2 cycles after the replay's pick with 80 blocks held at its E4, RTL parks, specification reason 6, at most 97 blocks held
+   ERROR 33899000 cycle 52966: replay_count: budget delay 11: new miss of queue 2 parked 2 cycles after the replay's pick, the specification drops it with reason 6
+   ERROR 34538000 cycle 53965: queue 2 used record 0x020008e100000040, model 0x026208e100000000
+   ERROR 35282000 cycle 55127: replay_count: budget delay 12: new miss of queue 2 parked 2 cycles after the replay's pick, the specification drops it with reason 6
+   ERROR 35920000 cycle 56125: queue 2 used record 0x0200091900000040, model 0x0262091900000000
+   replay_count: budget: 3 of 41 delays reached the window, 2 of them decided other than the specification
+
+The cap phase gives the same three delays as before (offsets 1, 2 and 2, reason 5 as specified).
+The budget difference is now shown by a run and is not fixed, because the RTL is unchanged.
+The run fails on it and stays a listed miss outside the 12 bench runs.
+The window covers delays 10 to 12 only.
+A change in the latency from the RESOLVE to the pick, or from the first beat to the bind, moves
+it, and the window check fails the phase if no delay of the sweep reaches it.
+The run reads registers inside the design, which the sign-off bench may not, so it stands in
 ``tests/inside`` and builds only with ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count``.
-With ``+count_first=41 +count_last=90`` both phases miss the window and fail, which shows that
-the window check fails when the window is not reached.
+With ``+count_first=41 +count_last=90`` both phases miss the window and fail with "no new miss of
+queue 2 decided while its replay was in flight", which shows that the window check fails when the
+window is not reached.
+``BENCH_INSIDE=1 tb/run_bench.sh +test=park_wrap +test=replay`` with the same build passes both
+runs.
+The full set of 12 bench runs was not run again, because only ``tests/inside`` changed.
 
 Mutant survivors
 ----------------

@@ -400,6 +400,22 @@ virtqueue fetcher                        ``rst_n``
 used-record sink                         ``rst_n``
 =======================================  =================
 
+Known difference from the specification
+---------------------------------------
+
+Both revisions of release 1.0 share one difference from the *virtio_rx interface* (Drops at a
+miss).
+While a parked context's replay is in flight, the specification still counts its staging blocks
+against the 96-block budget, and the RTL does not.
+A new miss of the same queue that decides two cycles after the replay is picked, while the
+budget is full, is therefore parked instead of dropped with reason 6.
+Its packet is delivered once firmware serves the request, in place of a zero-length used record
+with the drop flag, and parked contexts can hold 97 of the 128 staging blocks for a while.
+The directed run ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` shows it; the
+*virtio_rx design review* gives the cycles.
+The fix, counting the replaying context until its replay hits or is dropped, needs new RTL and
+a new layout, and is not in release 1.0.
+
 Revision B0
 -----------
 

@@ -93,4 +93,5 @@ routing starts with 6 to 8 of them; the router closes them with no violation. Th
 drawn for r28.
 Run ``test=replay_count`` (outside the bench runs) fails: its budget phase never places a new miss
 in the window while a replay is in flight, so the budget accounting difference described in the
-design review is still not shown by a run.
+design review is still not shown by a run. A later version of the run reaches the window on this
+RTL and shows the difference (*virtio_rx design review*, the replay in flight).

@@ -126,3 +126,15 @@ wire (1,499,347 um); its route report read setup +13.0 ps at SS and hold +10.5 p
 no router violation. The read wires now gathered at the region's east edge (x 260 um, y 0 to
 40 um), where they leave it for the DMA engine. The change was not kept. Zero overflow at
 detailed routing is not reached, and the item stays open.
+
+A difference from the specification found after the runs
+--------------------------------------------------------
+
+The directed run ``test=replay_count`` in ``tests/inside`` now waits for the stream to go idle
+before its RESOLVE, and its budget phase then reaches the window in which a replay is in flight.
+``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` on this RTL ends with four errors: at
+delays 11 and 12 the new miss of queue 2 decides two cycles after the replay's pick, reads 80
+held blocks where the specification still counts 96, and parks instead of being dropped with
+reason 6 (*virtio_rx design review*, the replay in flight). Release 1.0 keeps this difference,
+and the README and the integration notes list it; both sign-off runs passed, since no bench run
+of theirs reaches the window.

@@ -12,7 +12,8 @@
   // Watch the replays and new misses of one queue at E5
   // A replay is in flight from its pick (cand_take) to its decision at E5. A new miss of the same
   // queue that decides in that span has reached the window in which the specification still counts
-  // the replaying context as parked and its blocks against the budget.
+  // the replaying context as parked and its blocks against the budget. The budget sum reads
+  // held_blocks at E4, so the window keeps the count of the cycle before E5.
   int count_queue = -1;
   bit count_in_flight = 1'b0;
   longint count_pick_cycle = 0;
@@ -22,6 +23,8 @@
   int count_window_reason = 0;
   bit count_window_park = 1'b0;
   int count_window_blocks = 0;
+  int count_held_before = 0;
+  int count_held_peak = 0;
 
   always @(negedge clk) begin
     if (rst_n && count_queue >= 0) begin
@@ -33,13 +36,38 @@
           count_window_offset = int'(cycle - count_pick_cycle);
           count_window_reason = int'(dut.u_translation_unit.decide_reason);
           count_window_park = dut.u_translation_unit.decide_park;
-          count_window_blocks = int'(dut.u_translation_unit.u_miss_handler.held_blocks);
+          count_window_blocks = count_held_before;
         end
       end
       if (dut.u_translation_unit.cand_take && dut.u_translation_unit.cand_queue == 8'(count_queue)) begin
         count_in_flight = 1'b1;
         count_pick_cycle = cycle;
       end
+      count_held_before = int'(dut.u_translation_unit.u_miss_handler.held_blocks);
+      if (count_held_before > count_held_peak) count_held_peak = count_held_before;
+    end
+  end
+
+  // Trace the pick, the bind and the decisions around each RESOLVE
+  // Enabled by +count_trace, from the RESOLVE's write until count_trace_cycles later.
+  bit count_trace = 1'b0;
+  longint count_trace_until = -1;
+  int count_trace_cycles = 160;
+
+  always @(negedge clk) begin
+    if (rst_n && count_trace && cycle <= count_trace_until) begin
+      $display("- trace %0d: tvalid %b tready %b tdest %0d avail %0d ctx_spare %b bind %b q%0d cand %b take %b q%0d blocks %0d slot %b load %b resolve %b held %0d/%0d e3 %b%s q%0d e5 %b%s q%0d park %b reason %0d",
+               cycle, rx_axis_tvalid, rx_axis_tready, rx_axis_tdest, dut.u_rx_ingress.avail,
+               dut.u_rx_ingress.held_valid,
+               dut.u_translation_unit.bind_valid, dut.u_translation_unit.bind_queue,
+               dut.u_translation_unit.cand_valid, dut.u_translation_unit.cand_take,
+               dut.u_translation_unit.cand_queue, dut.u_translation_unit.cand_blocks,
+               dut.u_translation_unit.write_slot, dut.u_translation_unit.cmd_load,
+               dut.u_translation_unit.resolve_now,
+               dut.u_translation_unit.u_miss_handler.held_count, dut.u_translation_unit.u_miss_handler.held_blocks,
+               dut.u_translation_unit.s3_valid, dut.u_translation_unit.s3_new ? "n" : "r", dut.u_translation_unit.s3_queue,
+               dut.u_translation_unit.s5_valid, dut.u_translation_unit.s5_replay ? "r" : "n", dut.u_translation_unit.s5_queue,
+               dut.u_translation_unit.decide_park, dut.u_translation_unit.decide_reason);
     end
   end
 
@@ -100,13 +128,21 @@
       poll_until(ADDR_CTX_STATUS, 32'h0000_FF00, 32'h0000_0100, 3000, "replay_count: context parked");
       for (int f = 0; f < fillers; f++) send_packet(8'(3 + f), 16'd4096);
       poll_until(ADDR_CTX_STATUS, 32'h0000_FF00, {16'd0, 8'(1 + fillers), 8'd0}, 5000, "replay_count: fillers parked");
+
+      // Let the last filler's beats end before the RESOLVE
+      // A context parks on its first beat, while a 4 KB packet streams for 128 cycles more. The
+      // new miss would wait behind those beats and bind 44 cycles after the pick at every delay.
+      wait_stream_idle();
       pop_request(6'(queue), key);
 
       // Resolve with no fill and send the new miss behind the command
       count_window_now = 1'b0;
+      count_held_peak = 0;
       write_arg(0, {key[31:12], 12'h000});
       write_arg(1, key[63:32]);
       @(posedge ctrl_clk);
+      count_trace_until = cycle + count_trace_cycles;
+      if (count_trace) $display("- trace %s delay %0d: RESOLVE written from cycle %0d", phase, delay, cycle);
       fork
         issue_command(OP_RESOLVE, 6'(queue), 0, 1'b0);
         begin
@@ -118,10 +154,15 @@
       wait_cycles(200);
       if (count_window_now) begin
         window_steps++;
-        if (count_window_park || count_window_reason != reason) window_faults++;
-        $display("replay_count: %s delay %0d: new miss decided %0d cycles after the replay's pick with %0d blocks held, RTL %s, specification reason %0d",
+        $display("replay_count: %s delay %0d: new miss decided %0d cycles after the replay's pick with %0d blocks held at its E4, RTL %s, specification reason %0d, at most %0d blocks held",
                  phase, delay, count_window_offset, count_window_blocks,
-                 count_window_park ? "parks" : $sformatf("reason %0d", count_window_reason), reason);
+                 count_window_park ? "parks" : $sformatf("reason %0d", count_window_reason), reason, count_held_peak);
+        if (count_window_park || count_window_reason != reason) begin
+          window_faults++;
+          fail($sformatf("replay_count: %s delay %0d: new miss of queue %0d %s %0d cycles after the replay's pick, the specification drops it with reason %0d",
+                         phase, delay, queue, count_window_park ? "parked" : $sformatf("ended with reason %0d", count_window_reason),
+                         count_window_offset, reason));
+        end
       end
 
       // Serve every request and see each packet end
@@ -147,6 +188,7 @@
     last_delay = 40;
     void'($value$plusargs("count_first=%d", first_delay));
     void'($value$plusargs("count_last=%d", last_delay));
+    count_trace = $test$plusargs("count_trace");
     watchdog_cycles = 400000;
     setup_queues(8, 1'b0);
     count_queue = 2;

@@ -28,8 +28,10 @@ router's early delay of a small-load AO32x1 on that path, which no step after th
 changes. That miss stands in [signoff/pending](signoff/pending); every other project check
 passed. The release is tagged `v1.0`. Commits after `7bcd774` change documents, the text of the
 project's own rows in signoff/pending (which the sign-off command leaves to the project), and add
-a make target and two scripts that read results (a report excerpt and the hold-path trace); the
-RTL, bench, constraints, flow and sign-off configurations are those of `7bcd774`.
+a make target and two scripts that read results (a report excerpt and the hold-path trace), and
+change the directed run `test=replay_count` in tests/inside, which builds only with `BENCH_INSIDE`
+and reaches no sign-off run; the RTL, the sign-off bench, constraints, flow and sign-off
+configurations are those of `7bcd774`.
 
 The layout is the one that the clean `make signoff` of commit `2e86eda` built and recorded
 ([runs/clean_signoff.rst](runs/clean_signoff.rst)): the release runs read the same figures to the
@@ -116,11 +118,14 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   reached: more rounds, graded layer adjustments (14% more on M6) and a region adjustment end with
   25, 30 and 1,936 tracks, and a trial that held the staging read registers east of the row (r29)
   gave 61 and 42 ([runs/release_1_0.rst](runs/release_1_0.rst)).
-- A second difference, in the counts while a replay is in flight, was found by reading. The
-  directed run `test=replay_count` reaches that window for the park cap, where the RTL drops with
-  reason 5 as specified, but no delay that it tries places a new miss in the window for the
-  staging budget. It fails on that phase and stays a listed miss outside the 12 bench runs
-  ([doc/design_review.rst](doc/design_review.rst)).
+- **Release 1.0 differs from the specification in one case.** While a replay is in flight, the
+  RTL no longer counts the replaying context's staging blocks against the 96-block budget, so a
+  new miss of the same queue that decides two cycles after the replay's pick, with the budget
+  full, parks where the specification drops it with reason 6, and parked contexts then hold 97
+  blocks. The directed run `BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count` now reaches that
+  window (delays 11 and 12 of its budget phase) and fails on it with four errors; its cap phase
+  matches the specification. The fix needs new RTL and a new layout, and is not made
+  ([doc/design_review.rst](doc/design_review.rst), [doc/integration.rst](doc/integration.rst)).
 - A line ring select that is wrong only while no beat is accepted loads a ring line that holds
   no live beat, so no port shows it. Only the check that reads the register, which builds with
   `BENCH_INSIDE=1`, catches such a fault (run record of r27 and r28).
