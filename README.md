@@ -63,6 +63,7 @@ virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 | static IR drop | under 3% per rail | worst rail 2.62% (18.3 mV) | the same | sign-off, ir |
 | throughput | at least 990 beats per 1,000 cycles | 1,000 with 16 contexts parked | same RTL | sign-off, bench and goals |
 | hit to AW | at most 8 cycles | 8 | same RTL | sign-off, bench and goals |
+| drops at a miss | as the interface specification | **differs in one case**: a new miss deciding two cycles after a replay's pick, with the staging budget full, parks instead of a reason 6 drop; `test=replay_count` (inside checks) fails on it | same RTL | BENCH_INSIDE bench, doc/design_review.rst |
 | size | about 80,000 placed instances (estimate) | 95,213 synthesized cells; 126,008 placed cells (sign-off count); planned size at r22 133,203 cells and macros | 126,174 placed cells | sign-off, size; runs/sizing_contexts.rst |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs; coverage passes; 96.7% of mutants (29 of 30) and 100% in control logic | same RTL | sign-off, bench, coverage, mutants |
 | scan | 32 chains, each in one clock domain | 32 chains, 30,857 flops, every chain shifts | registers frozen | scripts/scan_shift.py |
