@@ -67,8 +67,8 @@ module miss_handler #(
   input  logic                        park_request,
   input  logic [5:0]                  push_device,
   input  logic [51:0]                 push_page,
-  input  logic                        cand_take,
-  input  logic [4:0]                  cand_blocks,
+  input  logic                        s3_replay,
+  input  logic [4:0]                  s3_blocks,
   input  logic                        emit_take,
   input  logic [4:0]                  emit_blocks,
   input  logic                        end_valid,
@@ -345,15 +345,18 @@ module miss_handler #(
   end
 
   // Track the contexts parked and their blocks
+  // A replay leaves the count at the end of its E3 cycle instead of at its pick. The
+  // miss one stage ahead reads held_blocks at E4 in that cycle and decides first, so it
+  // must still count the replay's blocks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count  <= '0;
       held_blocks <= '0;
     end else begin
-      held_count  <= held_count + 8'(hold_valid) - 8'(cand_take) - 8'(emit_take);
+      held_count  <= held_count + 8'(hold_valid) - 8'(s3_replay) - 8'(emit_take);
       held_blocks <= held_blocks
                    + (hold_valid ? 8'(hold_blocks) : 8'd0)
-                   - (cand_take ? 8'(cand_blocks) : 8'd0)
+                   - (s3_replay ? 8'(s3_blocks) : 8'd0)
                    - (emit_take ? 8'(emit_blocks) : 8'd0);
     end
   end
