@@ -262,6 +262,18 @@ window is not reached.
 runs.
 The full set of 12 bench runs was not run again, because only ``tests/inside`` changed.
 
+Release 1.0 keeps this difference.
+The RTL of commit ``06b3872`` fixes it at its cause: a replay now leaves ``held_count`` and
+``held_blocks`` at the end of its E3 cycle instead of at its pick, so the miss one stage ahead,
+which reads ``held_blocks`` at E4 and decides first, still counts the replay's blocks.
+Misses behind the replay already count it through the pair sum at E4 and the park at E6, and the
+cap and a replay's own decision are unchanged.
+The parked count in CTX_STATUS now falls one cycle later at a pick.
+On that commit ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count +test=park_cap_lower`` passes
+both runs, the budget phase reading 96 blocks and dropping with reason 6 at delays 10, 11 and 12;
+with ``+count_first=41 +count_last=90`` the run still fails both phases on the window check; and
+``BENCH_INSIDE=1 tb/run_bench.sh`` passes the 12 bench runs with the inside checks.
+
 Mutant survivors
 ----------------
 

@@ -125,7 +125,7 @@ OpenROAD 18.0 ps, while their late delays agree (18.8 and 18.6 ps).
 small-load arcs.
 The view is pessimistic by these amounts: your tile reads up to 5.4 ps more hold need at
 ``rx_axis_tvalid`` than the block has.
-The row stays in ``signoff/pending``, since no step after the writer changes the writer's timer.
+Release 1.0 lists the arc in ``signoff/pending``, since no step after the writer changes the writer's timer.
 
 B0's views read back as A0's do once the check takes B0's hold uncertainty of 10 ps.
 B0's SDC gives 5 ps a clock and then 10 ps on all clocks, and the read-back of that clean run
@@ -413,8 +413,9 @@ Its packet is delivered once firmware serves the request, in place of a zero-len
 with the drop flag, and parked contexts can hold 97 of the 128 staging blocks for a while.
 The directed run ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` shows it; the
 *virtio_rx design review* gives the cycles.
-The fix, counting the replaying context until its replay hits or is dropped, needs new RTL and
-a new layout, and is not in release 1.0.
+The RTL of commit ``06b3872`` counts the replaying context until its replay decides, and its
+layout (r30) has passed both whole sign-off runs, but it is not released, so release 1.0 keeps
+the difference.
 
 Revision B0
 -----------

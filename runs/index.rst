@@ -312,6 +312,16 @@ A run that decided something has a record in this folder.
      - 0
      - not read
      - :doc:`release_1_0`
+   * - r30
+     - budget counted while a replay is in flight (commit 06b3872)
+     - final GDS, whole sign-off of A0 and B0
+     - +15.1
+     - 0
+     - +11.5
+     - 39
+     - 0
+     - 21,119
+     - :doc:`r30_budget_fix`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are

@@ -32,7 +32,7 @@ SIGNOFF PASS under the release bars, 29 checks passed (record among them, 18 of 
 5 not applicable (frozen, antenna, rebuilt, levels, faults); ``report.json`` says
 ``"release": true``. Excerpt: ``runs/release_a0_excerpt.txt``. Setup +25.2 ps at SS, +111.6 ps
 at TT, +149.9 ps at FF; hold +11.9 ps at FF, +25.8 ps at SS; worst rail drop 2.62%; power
-217.3 mW; port skew 30.1 ps; mutants 29 of 30 (``~sweep_last`` survived) and 20 of 20 in control
+217.3 mW; port registers within 28.8 ps of clk's mean arrival in functional mode at SS (the figure ``port_skew_ns``, 30.1 ps, is the shift mode's, whose limit is 500 ps); mutants 29 of 30 (``~sweep_last`` survived) and 20 of 20 in control
 logic. The A0 run took 2,836 s of its own clock.
 
 ================  =========================================================================
@@ -90,7 +90,7 @@ read-back's timer, and in the router, which writes the views) was run on this la
   an OAI22x1 with a small load.
 
 The difference lies in the router's early delay of small-load arcs, and no step after the writer
-changes it, so the read-back row stays in ``signoff/pending`` with this cause. The view asks more
+changes it, so release 1.0 lists the read-back row in ``signoff/pending`` with this cause. The view asks more
 hold than the block needs, so it is pessimistic for the tile by up to 5.4 ps on this input.
 
 The global route's overflow
