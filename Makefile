@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py flow
   $(wildcard flow/outline.mk tools/tools.mk)
 PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.sha flow/cts.tcl flow/cts_post.tcl scripts/clock_report.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl tools/route_repair.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl flow/route_balance.tcl tools/route_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route.sha
 VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl scripts/lef_open_tracks.py scripts/liberty_derate.py
 

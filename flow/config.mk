@@ -75,6 +75,12 @@ export CLOCK_BALANCE_PS = 10
 export CLOCK_BALANCE_AIM_PS = 5
 export CLOCK_BALANCE_TARGET_PS = 3
 export CLOCK_BALANCE_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L
+# The routed layout balances the means again by threshold-flavour swaps on the root chains
+# (flow/route_balance.tcl): routing moved the slow corner's difference by -12.8 ps on r30 and -8.0 ps on r28.
+# The aim is for the slow corner; the fast one read 2.7 ps lower when r30's slow difference was swapped to -0.1.
+export ROUTE_BALANCE_TCL = $(FLOW_DIR)/route_balance.tcl
+export ROUTE_BALANCE_AIM_PS = 0
+export ROUTE_BALANCE_TARGET_PS = 2
 # A clock gate whose enable misses setup drives its registers straight if they are this many or fewer and
 # stand with it in a box of this half perimeter, and takes delay buffers of this cell in front of its clock
 # pin while they help. Wider groups kept clock slews of 180 to 310 ps without their branch (r10, r13, r14).

@@ -10,6 +10,14 @@ set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
+# Balance the two clocks' mean insertion on the extracted wires (flow/route_balance.tcl), then read the
+# constraints again, since the port budgets count from the clocks' mean arrivals
+source $::env(CLOCK_REPORT_TCL)
+source $::env(ROUTE_BALANCE_TCL)
+balance_routed_clocks {clk ctrl_clk} $::env(ROUTE_BALANCE_AIM_PS) $::env(ROUTE_BALANCE_TARGET_PS) 6
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 # Repair timing on the routed wires, where the tool settings give a script for it
 if {[info exists ::env(ROUTE_REPAIR_TCL)] && $::env(ROUTE_REPAIR_TCL) ne ""} {
   source $::env(ROUTE_REPAIR_TCL)
