@@ -6,6 +6,8 @@ STAMPS := $(BUILD)/stamps
 NUM_CORES := 8
 
 include tools/tools.mk
+# OpenROAD itself: pictures, view read-back and the global route of the guides
+OPENROAD ?= openroad
 -include model/model.mk
 
 NETLIST ?= $(if $(SYNTH_NETLIST),$(SYNTH_NETLIST),$(BUILD)/synth/$(DESIGN).v)
@@ -16,6 +18,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RESULTS := $(BUILD)/orfs/results/asap7/$(DESIGN)/base
 LOGS := $(BUILD)/orfs/logs/asap7/$(DESIGN)/base
 REPORTS := $(BUILD)/orfs/reports/asap7/$(DESIGN)/base
+# Guides of detailed routing, from OpenROAD's global route of the repaired placement (flow/global_route_guides.tcl)
+ROUTE_GUIDES := $(BUILD)/route/detailed_route.guide
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
 # DFFHQx4 has no scan twin.
@@ -57,7 +61,8 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.py flow
   $(wildcard flow/outline.mk tools/tools.mk)
 PLACE_INPUTS := $(STAMPS)/floorplan.sha flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place.sha flow/cts.tcl flow/cts_post.tcl scripts/clock_report.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/route_check.tcl flow/route_balance.tcl tools/route_repair.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sha flow/grt_post.tcl flow/global_route_guides.tcl flow/route_guides.tcl flow/route_check.tcl \
+  flow/route_balance.tcl tools/route_repair.tcl
 FINAL_INPUTS := $(STAMPS)/route.sha
 VIEWS_INPUTS := $(STAMPS)/final.sha scripts/write_spef.tcl scripts/lef_open_tracks.py scripts/liberty_derate.py
 
@@ -112,7 +117,20 @@ $(BUILD)/route/$(DESIGN).def: $(BUILD)/cts/$(DESIGN).def $(STAMPS)/route.sha
 	@mkdir -p $(BUILD)/route
 	@echo "route: global and detailed routing"
 	@rm -f $(REPORTS)/5_route_drc.rpt
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	@echo "route: global route for the guides of detailed routing, log in $(BUILD)/route/global_route_guides.log"
+	$(call WRITE_DEF,$(RESULTS)/5_1_grt.odb,$(BUILD)/route/5_1_grt.def)
+	@rm -f $(ROUTE_GUIDES)
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(BUILD)/route/5_1_grt.def SDC_FILE=$(RESULTS)/5_1_grt.sdc \
+	  GUIDE_FILE=$(ROUTE_GUIDES) CONGESTION_REPORT=$(REPORTS)/congestion_guides.rpt NUM_THREADS=$(NUM_CORES) \
+	  SIGNAL_LAYERS=$(call config_value,MIN_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  CLOCK_LAYERS=$(call config_value,MIN_CLK_ROUTING_LAYER)-$(call config_value,MAX_ROUTING_LAYER) \
+	  LAYER_ADJUSTMENT=$(call config_value,ROUTING_LAYER_ADJUSTMENT) \
+	  $(OPENROAD) -exit flow/global_route_guides.tcl > $(BUILD)/route/global_route_guides.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/route/global_route_guides.log; exit 1; }
+	@grep -A12 'Final congestion report' $(BUILD)/route/global_route_guides.log
+	@test -s $(ROUTE_GUIDES) || { echo "route: no guides in $(ROUTE_GUIDES)"; exit 1; }
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@test -f $(REPORTS)/5_route_drc.rpt || { echo "route: the router wrote no violation report"; exit 1; }
 	$(call WRITE_DEF,$(RESULTS)/5_route.odb,$@)
 $(BUILD)/route/$(DESIGN).v: $(BUILD)/route/$(DESIGN).def
@@ -249,7 +267,6 @@ SIGNOFF_CORES ?= 8
 # A whole run took 15 to 22 GB and two and a quarter hours on six threads at this size (r22). Its design
 # rule windows and mutants run one thread each, so the run takes twelve to shorten its time.
 SIGNOFF_FULL_CORES ?= 12
-OPENROAD ?= openroad
 CHECKS := $(BUILD)/checks
 
 .PHONY: ci function early route-report flow-gate scan-shift xprop b0-impact clock-balance signoff

@@ -115,6 +115,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Clock nets whose sinks see more than this at global route get the strongest buffer as their driver
 export CLOCK_SLOW_SLEW_PS = 75
 export CLOCK_STRONG_BUFFER = BUFx24_ASAP7_75t_L
+# Detailed routing follows the guides of OpenROAD's global route (flow/global_route_guides.tcl), written by the
+# make rule between the global and detailed route stages; this stage's own incremental route ends with gcell
+# edges over the adjusted capacity (tools/README.rst), OpenROAD's with none on r30's placement.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_guides.tcl
+export ROUTE_GUIDE_FILE = $(VIRTIO_RX_BUILD)/route/detailed_route.guide
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
 
 # Reports

@@ -4,8 +4,13 @@
 # The constraints written at the tree name the registers that stood nearest each clock's mean arrival then.
 # On the routed wires sign-off chose another register, and on r21 it read hold -6.0 ps from dma_bvalid at SS
 # where this step had read +11.5 ps, so the constraints are read again on extracted wires before the repair.
+# Extraction alone leaves the timer without wire parasitics in this session of two corners (before this change the
+# references were chosen on cell delays alone: clk's mean read 222.4 ps at the slow corner where the extracted
+# layout reads 378.0 ps), so the wires are written out and read back into both corners.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_unrepaired.spef
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
