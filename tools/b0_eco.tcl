@@ -36,6 +36,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
 set rcx_rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 
+# Extract the wires and give them to the timer
+# extract_parasitics alone leaves laypnr's timer without wire parasitics (STA-9772; round 0 of r30's ECO read
+# hold -32.6 ps at the slow corner on cell delays alone), so the wires are written out and read back.
+set eco_spef [file rootname $::env(OUT_ODB)]_eco.spef
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::eco_spef
+  read_spef $::eco_spef
+}
+
 # Hold the clock tree, the registers and the macros where they stand
 set block [ord::get_db_block]
 set held 0
@@ -77,7 +87,7 @@ puts "b0_eco: $held clock tree cells, registers and macros held"
 # Read the B0 constraints on extracted wires
 # The port budgets count from the register nearest each clock's mean arrival, which is chosen on these wires.
 define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $rcx_rules
+extract_for_timing
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) {
   puts "b0_eco: constraints $sdc"
@@ -174,7 +184,7 @@ set changed 0
 for {set round 1} {$round <= $::env(ROUNDS)} {incr round} {
   repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -rounds 1 \
     -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -repair_args {-skip_cell_moves -skip_remap} -hold_args {-skip_cell_moves}
-  extract_parasitics -ext_model_file $rcx_rules
+  extract_for_timing
   set total [eco_round_report $round $block $start]
   if {$total == $changed} {
     puts "b0_eco: round $round changed nothing, the rounds end"
@@ -190,7 +200,7 @@ foreach {inst status} $locked {
 }
 
 # Report the result on a fresh extraction
-extract_parasitics -ext_model_file $rcx_rules
+extract_for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
