@@ -366,6 +366,9 @@ The routed repair, the route report and the B0 ECO choose that register again on
 wires, as sign-off does on the final layout, because the one chosen at the tree had drifted
 38 ps late by routing (*r21 and r22: a grid for the register file, and port budgets on routed
 wires*).
+Until r31 the routed repair and the B0 ECO made that choice on cell delays alone, since the
+extraction had not reached the timer in those sessions; from r31 they read the extracted wires
+back first (*r31: clock balance and guides for detailed routing*).
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +554,12 @@ M7 is vertical with a 64 nm pitch, and every third M7 track is reserved for the 
 buses by routing blockages made from the track grid.
 Across a 344 um core that is about 1,790 of about 5,375 tracks (estimate).
 M8 and M9 carry only the power mesh.
+Global routing uses 75% of each layer's tracks (an adjustment of 0.25 on M2 to M7).
+Detailed routing follows the guides of a second global route of the repaired placement,
+which the flow makes in OpenROAD at the same adjustment, so that it starts with no gcell
+edge over the adjusted capacity (*r31: clock balance and guides for detailed routing*);
+the global route of the stage itself, which its repairs use, ended every layout from r22 to
+r30 with some edges one track over.
 
 Power grid
 ----------
@@ -601,6 +610,11 @@ toggles or handshakes held for at least two ``clk`` cycles, so no pulse is lost 
 twice.
 The flow balances the mean insertion delay of the two trees to within 10 ps, which
 bounds the skew on the crossing paths.
+The tree stage balances them by whole buffers at the roots on estimated wires, and the
+routed stage balances them again on the extracted wires, before its repair, by swapping the
+threshold flavour of buffers on each clock's unbranched root chain, which changes no wire;
+routing had moved the slow corner's difference by 8 to 13 ps (*r31: clock balance and guides
+for detailed routing*).
 Clock gates are ``clock_gate`` wrappers over ICG cells, with ``scan_en`` as test enable.
 The tree builder clocks a gate from a leaf and buffers its branch, so a gate's clock pin
 runs up to 150 ps ahead of its registers.

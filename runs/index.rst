@@ -322,6 +322,16 @@ A run that decided something has a record in this folder.
      - 0
      - 21,119
      - :doc:`r30_budget_fix`
+   * - r31
+     - as r30; clock balance on routed wires, extracted wires read back, guides from OpenROAD's global route (commit 61751ce)
+     - final GDS, whole sign-off of A0 and B0
+     - +11.6
+     - 0
+     - +11.4
+     - 39 first, 0 in the guides
+     - 0
+     - 21,184
+     - :doc:`r31_clock_balance_and_guides`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are

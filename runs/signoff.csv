@@ -1,33 +1,33 @@
 name,figure,value
 virtio_rx,bench_beats_per_kcycle,1000
 virtio_rx,bench_hit_to_dma_cycles,8
-virtio_rx,cell_area_um2,21118.9
+virtio_rx,cell_area_um2,21184.2
 virtio_rx,core_area_um2,86430
 virtio_rx,core_aspect,1.5993
 virtio_rx,die_area_um2,89059.1
 virtio_rx,excepted_endpoints,2
 virtio_rx,exceptions,8
-virtio_rx,hold_slack_ns,0.011111
+virtio_rx,hold_slack_ns,0.01091
 virtio_rx,max_delays_ns,1.92
 virtio_rx,period_ns,0.64
-virtio_rx,power_mw,216.286
-virtio_rx,setup_slack_ns,0.016038
+virtio_rx,power_mw,216.429
+virtio_rx,setup_slack_ns,0.011577
 virtio_rx,synth_cells,94556
 virtio_rx,timed_endpoints,201150
-virtio_rx,wire_length_um,1.20378e+06
+virtio_rx,wire_length_um,1.21719e+06
 virtio_rx_b0,bench_beats_per_kcycle,1000
 virtio_rx_b0,bench_hit_to_dma_cycles,8
-virtio_rx_b0,cell_area_um2,21125.4
+virtio_rx_b0,cell_area_um2,21192
 virtio_rx_b0,core_area_um2,86430
 virtio_rx_b0,core_aspect,1.5993
 virtio_rx_b0,die_area_um2,89059.1
 virtio_rx_b0,excepted_endpoints,2
 virtio_rx_b0,exceptions,8
-virtio_rx_b0,hold_slack_ns,0.006111
+virtio_rx_b0,hold_slack_ns,0.00591
 virtio_rx_b0,max_delays_ns,1.92
 virtio_rx_b0,period_ns,0.64
-virtio_rx_b0,power_mw,216.286
-virtio_rx_b0,setup_slack_ns,0.017073
+virtio_rx_b0,power_mw,216.43
+virtio_rx_b0,setup_slack_ns,0.012896
 virtio_rx_b0,synth_cells,94556
 virtio_rx_b0,timed_endpoints,201150
-virtio_rx_b0,wire_length_um,1.20385e+06
+virtio_rx_b0,wire_length_um,1.21726e+06
