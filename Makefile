@@ -299,7 +299,7 @@ $(ROUTE_REPORT): $(BUILD)/route/$(DESIGN).def scripts/route_report.tcl
 # Hold the routed design to the bars, less the pending rows
 flow-gate: $(ROUTE_REPORT)
 	$(PYTHON) scripts/flow_gate.py $(ROUTE_REPORT) --design $(DESIGN) --pending signoff/pending \
-	  --logs $(LOGS) --sdc-messages $(ROUTER_SDC_MESSAGES)
+	  --logs $(LOGS) --sdc-messages $(ROUTER_SDC_MESSAGES) --guides-log $(BUILD)/route/global_route_guides.log
 
 # Shift through every scan chain of the final netlist
 scan-shift: $(BUILD)/final/$(DESIGN).gds

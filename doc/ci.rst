@@ -66,6 +66,9 @@ Item                                        Fails when
 ``constrained:unmatched_constraints``       a log line says that a constraint matches nothing
 ``routing:unrouted_nets``                   a signal net with two or more pins has no wire
 ``routing:router_violations``               the router's violation report lists a violation
+``routing:guide_overflow``                  the global route whose guides detailed routing follows
+                                            (``build/virtio_rx/route/global_route_guides.log``)
+                                            ends with a track over the adjusted capacity
 ``grid:unconnected_supply_pins``            a power or ground pin of a cell has no net
 ``placement:illegal_macros``                a macro is unplaced, outside the die or overlaps
                                             another
@@ -80,7 +83,10 @@ missing line, a figure that is not a number or a missing log fails the gate.
 
 ``tests/cases/flow_gate_bad_report.txt`` with the rows of ``tests/cases/flow_gate_pending``
 fails on an unrouted net, three router violations, an illegal macro and a constraint that
-matches nothing, and lists the fast hold slack and the supply pins as pending.
+matches nothing, and lists the fast hold slack and the supply pins as pending; given
+``tests/cases/flow_gate_guides_over.log`` as the global route's log, it fails on its 13 tracks
+over the adjusted capacity as well, and a log cut off before its ``Total`` line stops the gate
+with exit 2.
 
 Run times
 ---------

@@ -104,6 +104,24 @@ def count_unmatched(log_paths, patterns_path):
     return found
 
 
+def read_guide_overflow(path):
+    """Total overflow of the global route that detailed routing follows, from its log"""
+    if not os.path.isfile(path):
+        cannot_run(f"no global route log {path}")
+    with open(path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    starts = [number for number, line in enumerate(lines) if "Final congestion report" in line]
+    if not starts:
+        cannot_run(f"{path} has no final congestion report")
+    for line in lines[starts[-1] + 1:]:
+        if line.startswith("Total"):
+            match = re.match(r"Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$", line)
+            if not match:
+                cannot_run(f"{path}: cannot read '{line.strip()}'")
+            return int(match.group(3))
+    cannot_run(f"{path}: the final congestion report has no Total line")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a routed design to the CI bars, less the pending rows")
     parser.add_argument("report", help="key and value report of the routed design")
@@ -112,6 +130,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--logs", required=True, nargs="+", help="the flow's logs, or folders of them")
     parser.add_argument("--sdc-messages", required=True, help="patterns of log lines about unmatched SDC objects")
+    parser.add_argument("--guides-log", required=True,
+                        help="log of the global route whose guides detailed routing follows")
     args = parser.parse_args()
 
     print(f"flow_gate: reading {args.report}")
@@ -132,6 +152,8 @@ def main():
             items.append((key, value < 0, f"{value:.2f} ps"))
         else:
             items.append((ITEM_KEYS[key], value > 0, f"{value:g}"))
+    overflow = read_guide_overflow(args.guides_log)
+    items.append(("routing:guide_overflow", overflow > 0, f"{overflow} tracks over the adjusted capacity"))
     unmatched = count_unmatched(args.logs, args.sdc_messages)
     items.append(("constrained:unmatched_constraints", bool(unmatched), str(len(unmatched))))
 
