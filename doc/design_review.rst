@@ -273,6 +273,8 @@ On that commit ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count +test=park_ca
 both runs, the budget phase reading 96 blocks and dropping with reason 6 at delays 10, 11 and 12;
 with ``+count_first=41 +count_last=90`` the run still fails both phases on the window check; and
 ``BENCH_INSIDE=1 tb/run_bench.sh`` passes the 12 bench runs with the inside checks.
+Release 1.1 (the layout of r31, built from that RTL) carries the fix; its sign-off bench runs
+pass in both revisions (*r31: clock balance and guides for detailed routing*).
 
 Mutant survivors
 ----------------

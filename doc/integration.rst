@@ -10,11 +10,18 @@ These notes give what you need to place, connect and time either revision.
 The port behaviour is in the *virtio_rx interface*, and the derivation of every budget
 here is in the *virtio_rx design plan*.
 
-The views of release 1.0 come from the layout that the release ``make signoff`` of commit
-``7bcd774`` built (the layout of run r28, which the clean ``make signoff`` of commit ``2e86eda``
-built too); the run is recorded in ``runs/release_1_0.rst``.
-A table or sentence that names release 1.0 gives that layout's figures.
-The others come from run r22, the layout of the RTL of commit ``7ddf93f`` with the flow of
+The views of release 1.1 come from the layout of run r31, which the clean ``make signoff`` of
+commit ``61751ce`` built; the run is recorded in ``runs/r31_clock_balance_and_guides.rst``.
+The release ``make signoff`` of commit ``5dba1c9`` (tag ``v1.1``, recorded in
+``runs/release_1_1.rst``) rebuilt that layout: its final DEF and netlist of A0 and of B0, and the
+LEF, Liberty, SPEF, SDC and netlist views of both revisions, are byte for byte those of r31, and
+its GDS files differ from r31's only in the dates of their library and structure records.
+A table or sentence that names release 1.1 (the layout of r31) gives figures measured on r31's
+build.
+Release 1.0 is the layout of run r28 (tag ``v1.0``), which the release ``make signoff`` of commit
+``7bcd774`` and the clean ``make signoff`` of commit ``2e86eda`` built; it is recorded in
+``runs/release_1_0.rst``, and the notes name it where they give its history.
+The other figures come from run r22, the layout of the RTL of commit ``7ddf93f`` with the flow of
 commit ``c6aa368``, and say so; the outline, pins, budgets, grid and modes did not change
 after it, while cells, wires and tree did.
 
@@ -49,7 +56,7 @@ Each Liberty view is written in a session of its own, with only its corner loade
 the final database and an SDC without the ports' driving cells.
 The SRAM macros have typical views only, at both corners, with 10% derates either way.
 The kit has one set of extraction rules, so the two SPEF files are the same extraction
-(on r22 they are byte for byte equal), and only the cells' corner differs.
+(on r22 and on r31 they are byte for byte equal), and only the cells' corner differs.
 A0's SDC is the functional mode as the flow wrote it on the final layout.
 It also holds the layout's early arrival on the two reset pins, which the sign-off
 functional mode does not.
@@ -125,7 +132,23 @@ OpenROAD 18.0 ps, while their late delays agree (18.8 and 18.6 ps).
 small-load arcs.
 The view is pessimistic by these amounts: your tile reads up to 5.4 ps more hold need at
 ``rx_axis_tvalid`` than the block has.
-Release 1.0 lists the arc in ``signoff/pending``, since no step after the writer changes the writer's timer.
+Release 1.0 listed the arc in ``signoff/pending``, since no step after the writer changes the writer's timer.
+This miss is a fact of release 1.0 only.
+
+The views of release 1.1 (the layout of r31) pass the read-back: 8 of 8 views for A0 and 8 of 8
+for B0, in ``make check-views`` and ``make check-views-b0`` of r31's clean ``make signoff``
+(``runs/r31_clock_balance_and_guides.rst``), so release 1.1 has no such miss.
+At SS the view asks 254.6 ps of hold at ``rx_axis_tvalid`` where the block needs 251.0 ps
+(3.6 ps apart, within the 5 ps tolerance), and gives ``dma_wdata[255]`` its early output 4.6 ps
+before the block does (463.0 ps against 467.6 ps), also within the tolerance.
+Both differences are pessimistic for the tile, by these amounts.
+The other figures of the six ports are within 0.4 ps at SS and within 2.1 ps at FF, where
+``dma_wdata[255]``'s early output again differs most.
+B0's read-back gives the same differences to 0.1 ps.
+The LEF leaves each reserved M7 track open over at least 86.8% of the block's height, as on r22.
+The read-back times six ports only, so its pass does not rule out a larger difference at another
+port.
+``signoff/pending`` is empty at commit ``5dba1c9``.
 
 B0's views read back as A0's do once the check takes B0's hold uncertainty of 10 ps.
 B0's SDC gives 5 ps a clock and then 10 ps on all clocks, and the read-back of that clean run
@@ -168,15 +191,16 @@ Both clocks carry 20 ps of setup uncertainty, and 5 ps of hold uncertainty in A0
 In shift and capture both clock pins are driven at 10 ns.
 
 =================================  ==============  ==============  ==========
-mean insertion (release 1.0)       SS              FF              limit
+mean insertion (release 1.1)       SS              FF              limit
 =================================  ==============  ==============  ==========
-``clk``                            375.0 ps        225.0 ps
-``ctrl_clk``                       374.3 ps        225.6 ps
-difference, ``clk`` less ctrl      0.7 ps          -0.5 ps         10 ps
+``clk``                            381.2 ps        231.0 ps
+``ctrl_clk``                       381.2 ps        233.0 ps
+difference, ``clk`` less ctrl      -0.0 ps         -2.0 ps         10 ps
 =================================  ==============  ==============  ==========
 
-The table is ``make clock-balance`` on the final layout of release 1.0, timed with each
-corner's parasitics (on r22: 1.6 ps at SS and -5.2 ps at FF).
+The table is ``make clock-balance`` on the final layout of r31 in its clean ``make signoff``
+(release 1.1, the layout of r31), timed with each corner's parasitics; both corners pass
+(on r22: 1.6 ps at SS and -5.2 ps at FF).
 
 Port timing
 -----------
@@ -187,8 +211,8 @@ the register whose arrival stands nearest the clock's mean insertion delay.
 The flow chooses that register again on the routed wires, and sign-off chooses it afresh
 on the final layout at each corner.
 For the tile this means that the registers that launch into the block and capture from
-it are taken as clocked at the block's mean insertion delay, about 375 ps after the clock
-pin at SS on release 1.0.
+it are taken as clocked at the block's mean insertion delay, about 381 ps after the clock
+pin at SS on release 1.1 (the layout of r31).
 Clock the tile's neighbouring registers that late, or take the difference from the
 budgets below.
 The Liberty views count from the clock pin, so a tile timed with them sees the insertion
@@ -210,16 +234,16 @@ scan and test, test modes    all ports but the clocks          10 ns       3,000
 ===========================  ================================  ==========  ===========
 
 ==========  ======  =====================================================  ============
-clock       corner  reference register on release 1.0                      ports on it
+clock       corner  reference register on release 1.1                      ports on it
 ==========  ======  =====================================================  ============
-clk         SS      ``u_retire.u_used_fifo.g_entry[3].stored[27]``         968
-clk         FF      ``u_dma_engine.g_beats[31].stored_first[4]``           968
-ctrl_clk    SS      ``u_csr.args[233]``                                    115
-ctrl_clk    FF      ``u_csr.w_data[23]``                                   115
+clk         SS      ``u_queue_state.g_queue[238].drop_stored[3]``          968
+clk         FF      ``u_staging_buffer.g_half[1].g_slice[1].wdata_q[40]``  968
+ctrl_clk    SS      ``u_csr.csr_rdata[2]``                                 115
+ctrl_clk    FF      ``u_csr.ar_addr[14]``                                  115
 ==========  ======  =====================================================  ============
 
 The names are those of the sign-off run's functional SDC as it resolved them at each corner
-(``effective.sdc`` of the A0 release run).
+(``effective.sdc`` of A0's sign-off run in r31's clean ``make signoff``, release 1.1).
 
 The reference registers are chosen on each layout, so their names change from run to
 run.
@@ -240,8 +264,9 @@ south    AXI4-Lite, interrupt, clocks, resets, scan and test         185    M5
 =======  ==========================================================  =====  =======
 
 The counts are those of r22's LEF and DEF, which agree on every pin's layer, edge and
-place.
-The block is 376.11 x 236.79 um on r22, and each pin stands on a track of its layer.
+place; the read-back of release 1.1's LEF counts the same pins on each edge.
+The block is 376.11 x 236.79 um on r22 and on release 1.1, and each pin stands on a track of
+its layer.
 
 The scan pins stand on the south edge in pairs, one pair under each chain's strip of
 flops.
@@ -250,7 +275,8 @@ r22's outline, one a chain from west to east.
 ``scan_in[i]`` stands at a quarter of strip i and ``scan_out[i]`` at three quarters, on
 the nearest free M5 track, and the clocks, resets, test controls and the control port
 take the free tracks between them.
-Release 1.0 has this placement (it came in with run r23).
+Release 1.1 has this placement (it came in with run r23): in r31's final DEF each of the 64
+scan pins is on M5 on the south edge, within 0.024 um of its point.
 On r22 the 64 scan pins stood in two groups under the west half of the south edge.
 
 The block routes signals on M1 to M7, and M8 and M9 inside it carry only its power mesh.
@@ -274,26 +300,34 @@ M7 reservation                             value
 =========================================  ====================================
 track pitch, reserved pitch                0.064 um, 0.192 um
 first reserved track, x from block origin  0.016 um
-reserved tracks across the block (r22)     1,959 of 5,877
-least share under the flow's blockages     82.7% of the block's height (r22)
+reserved tracks across the block           1,959 of 5,877 (r22 and release 1.1)
+least share under the flow's blockages     82.7% of the block's height (r22 and
+                                           release 1.1)
 M7 width, spacing, wide spacing            0.032 um, 0.032 um, 0.072 um
 open width of a reserved track in the LEF  0.096 um, strips 0.096 um wide
-reserved tracks clear over the whole       1,605 of 1,959 (r22), 1,646 of 1,959
-height, with spacing                       (release 1.0)
+reserved tracks clear over the whole       1,605 of 1,959 (r22), 1,658 of 1,959
+height, with spacing                       (release 1.1)
 least share of a track clear, with         84.3% of the block's height (r22 and
-spacing                                    release 1.0)
-block shapes obstructed at true size       1,912 (r22), 1,653 (release 1.0)
+spacing                                    release 1.1)
+block shapes obstructed at true size       1,912 (r22), 1,615 (release 1.1)
 =========================================  ====================================
 
 The r22 figures are those that ``scripts/lef_open_tracks.py`` printed on r22's LEF and
 final DEF (commit ``21b2216``).
+The release 1.1 figures are those it printed in ``make views`` of r31's clean ``make signoff``,
+on the abstract's LEF and r31's final DEF, and it printed the same figures when run again on
+r31's views LEF and final DEF.
+The reserved tracks and the least share under the flow's blockages of release 1.1 are those of
+r31's floorplan check in the same run.
 The flow blocks each reserved track for the block's router over at least 82.7% of the
 height, and the block's metal leaves more of it clear.
 The script's measure of a track's clear share keeps the block's metal at its spacing, so it
-reads lower than the read-back, which counts only metal on the track (86.8%).
-A bus that crosses the block on M7 can use the 1,646 clear tracks of release 1.0.
-The other 313 are broken at the stacks and the register file's straps, and M8 above them
-is obstructed, so a bus cannot cross the block on them.
+reads lower than the read-back, which counts only metal on the track (86.8% on r22 and on
+release 1.1).
+A bus that crosses the block on M7 can use the 1,658 clear tracks of release 1.1.
+The other 301 are broken where the block has M7 metal within spacing of them, which the LEF
+obstructs at its true size, and M8 above them is obstructed, so a bus cannot cross the block
+on them.
 The strips' design-rule width has not been tried with a tile router, so see on the tile's
 first route that its buses take the reserved tracks beside the strips.
 
@@ -322,14 +356,15 @@ to these bump points share the 3%.
 ==============  =====================  ================================
 rail            block's own drop       left for the tile at the bumps
 ==============  =====================  ================================
-VDD             1.66% (11.6 mV)        1.34%
-VSS             2.62% (18.3 mV)        0.38%
+VDD             1.63% (11.4 mV)        1.37%
+VSS             2.61% (18.3 mV)        0.39%
 ==============  =====================  ================================
 
-The drops are the A0 release run's, on its workload at TT, where the block draws 217.3 mW
-(r22: 1.57% and 2.67%).
+The drops are those of A0's sign-off run in r31's clean ``make signoff`` (release 1.1, the
+layout of r31), on its workload at TT, where the block draws 216.4 mW (r22: 1.57% and 2.67%).
+B0's sign-off run in the same ``make signoff`` reads the same drops.
 VSS is worst at the request queue's register file, VDD at a clock buffer of the region table's
-north-east macro (x 306.6 um, y 227.1 um).
+north-east macro (x 306.6 um, y 228.2 um).
 The VSS share left for the tile is small, so feed VSS to this block from bumps with
 little grid between them and the points above.
 The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64, on top of
@@ -354,7 +389,7 @@ Clock gates take ``scan_en`` as test enable.
 In test mode the reset pins drive the resets directly, past the synchronisers.
 
 ================================  ====================================
-chains on release 1.0             flops
+chains on release 1.1             flops
 ================================  ====================================
 31 chains on ``clk``              983 each, 976 in chain 31
 1 chain on ``ctrl_clk``           391, chain 21
@@ -362,7 +397,8 @@ all chains                        30,857
 ================================  ====================================
 
 The longest chain shifts in 9.83 us at 100 MHz.
-``make scan-shift`` shifted every chain of the release 1.0 netlist in the release run.
+``make scan-shift`` shifted every chain of r31's final netlist (release 1.1) in its clean
+``make signoff``, and each chain gave its bits back after exactly its length.
 
 Resets
 ------
@@ -413,9 +449,12 @@ Its packet is delivered once firmware serves the request, in place of a zero-len
 with the drop flag, and parked contexts can hold 97 of the 128 staging blocks for a while.
 The directed run ``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count`` shows it; the
 *virtio_rx design review* gives the cycles.
-The RTL of commit ``06b3872`` counts the replaying context until its replay decides, and its
-layout (r30) has passed both whole sign-off runs, but it is not released, so release 1.0 keeps
-the difference.
+The RTL of commit ``06b3872`` counts the replaying context until its replay decides, and
+``BENCH_INSIDE=1 tb/run_bench.sh +test=replay_count +test=park_cap_lower`` passes on that commit
+(run r30).
+Commits ``61751ce`` (r31) and ``5dba1c9`` (release 1.1) hold that RTL unchanged, so release 1.1
+does not have this difference, and it stays a difference of release 1.0.
+The directed run was not run again on r31.
 
 Revision B0
 -----------
@@ -440,21 +479,23 @@ SDC in the views                   functional mode        one file a mode, with
 =================================  =====================  =====================
 
 =============================================  =============================================
-B0 of release 1.0                              figure
+B0 of release 1.1                              figure
 =============================================  =============================================
-instances changed (``make b0-budget``)         262 of 126,030 (0.21%): 166 hold buffers
-                                               added, 96 cells resized, none moved
-added buffer area                              9.7 um² (0.05% of cell area)
-worst data transition                          101.6 ps at SS, limit 110 ps
-setup WNS, SS                                  +24.7 ps
-worst hold, FF, 10 ps uncertainty              +6.9 ps
+instances changed (``make b0-budget``)         216 of 131,012 (0.16%): 144 hold buffers
+                                               added, 72 cells resized, none moved
+added buffer area                              8.5 um² (0.04% of cell area)
+worst data transition                          103.2 ps at SS, limit 110 ps
+setup WNS, SS                                  +12.9 ps
+worst hold, FF, 10 ps uncertainty              +5.9 ps
 B0 netlist against A0's (``make b0-equiv``)    EQUIVALENT, register by register
 =============================================  =============================================
 
-The figures are B0's release run (``signoff run signoff/virtio_rx_b0.toml -j 12 --release``,
-SIGNOFF PASS, its frozen check among the passes) and the own checks of the same
-``make signoff``; ``runs/b0_eco_rounds.rst`` gives the ECO's rounds.
-The read-back of B0's views passes but for the same slow Liberty hold arc at
-``rx_axis_tvalid`` as A0's (Read-back of the views).
+The figures are those of release 1.1, the layout of r31: B0's sign-off run in r31's clean
+``make signoff`` (``signoff run signoff/virtio_rx_b0.toml -j 12 --record``, SIGNOFF PASS, its
+frozen check among the passes, ``runs/signoff_b0_excerpt.txt``) and the own checks of the same
+``make signoff``; ``runs/r31_clock_balance_and_guides.rst`` gives the ECO's rounds.
+The lock check did not run there (not applicable, as no locked limits lay beside the clone).
+The read-back of B0's views passes, 8 of 8 views (Read-back of the views).
 On r22 the ECO changed 310 instances and moved one register by a site; from commit
-``b20862e`` on it locks every held cell through its repair, and it moved none on release 1.0.
+``b20862e`` on it locks every held cell through its repair, and it moved none on release 1.0
+or on release 1.1.

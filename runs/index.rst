@@ -339,3 +339,4 @@ recorded in :doc:`b0_eco_rounds`.
 The clean ``make signoff`` of commit ``2e86eda``, whose layout equals r28's, is recorded in
 :doc:`clean_signoff`, and the release runs of commit ``7bcd774`` on the same layout, with the
 r29 trial, in :doc:`release_1_0`.
+The release runs of commit ``5dba1c9`` on r31's layout are recorded in :doc:`release_1_1`.
