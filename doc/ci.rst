@@ -91,9 +91,9 @@ with exit 2.
 Run times
 ---------
 
-``.ci/run`` was run on a clean clone of commit ``cfc688d`` (release 1.0), with an empty
+``.ci/run`` was run on a clean clone of commit ``74d8436`` (release 1.1), with an empty
 ``HOME``, in a build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, the function checks
-on 7 cores beside the layout steps). It passed every step in 980 s, within the 30 minutes that
+on 7 cores beside the layout steps). It passed every step in 720 s, within the 30 minutes that
 CI aims at. The lock check compared the project with the locked limits beside the clone. The
 layout that it routed equals the release layout, DEF for DEF.
 
@@ -101,17 +101,20 @@ layout that it routed equals the release layout, DEF for DEF.
 Step                   Time      Result
 =====================  ========  ============================================================
 ``tools``              1 s       four version lines
-``function``           978 s     lock, design, bench 12 of 12 runs, coverage passes, mutants
+``function``           720 s     lock, design, bench 12 of 12 runs, coverage passes, mutants
                                  29 of 30 and 20 of 20 caught (``~sweep_last`` survives)
-``synth``              18 s      95,235 cells, SLVT 9.07%
-``route``              323 s     routed with no router violation
+``synth``              13 s      94,578 cells, SLVT 6.96%
+``route``              337 s     routed with no router violation; the global route that
+                                 detailed routing followed had 0 tracks over the adjusted
+                                 capacity
 ``check-floorplan``    8 s       passed
-``early``              339 s     lock, placement, exceptions, constrained and sdc passed
-``flow-gate``          14 s      passed: setup +11.76 ps (slow) and +142.33 ps (fast), hold
-                                 +25.85 ps (slow) and +12.30 ps (fast), in the route report
-``equiv``              28 s      EQUIVALENT (exit 0)
+``early``              247 s     lock, placement, exceptions, constrained and sdc passed
+``flow-gate``          10 s      passed: setup +9.73 ps (slow) and +134.58 ps (fast), hold
+                                 +25.35 ps (slow) and +11.37 ps (fast), in the route report;
+                                 guide overflow 0
+``equiv``              17 s      EQUIVALENT (exit 0)
 =====================  ========  ============================================================
 
 The function checks run beside the layout steps and end last, so they set the run's time.
 The route report's setup figure is the flow's own extraction on ``5_route.odb``; sign-off reads
-+25.2 ps at SS on the final layout.
++11.6 ps at SS on the final layout. Release 1.0's CI run (commit ``cfc688d``) passed in 980 s.
