@@ -12,6 +12,18 @@ FIGURES = ["setup_slack_func_SS_ns", "setup_slack_func_TT_ns", "setup_slack_func
 CHECK_LINE = re.compile(r"^(PASS|FAIL|ERROR|N/A|OPEN)\s+\S+\s")
 
 
+# Folders outside the repository that a check line may name, and the words that stand for them
+OUTSIDE = [(re.compile(r"there is no \.\./\S*lock\b"), "no locked limits lie beside the project"),
+           (re.compile(r"\.\./\S*lock\b"), "the locked limits beside the project")]
+
+
+def inside_terms(line):
+    """A check line with the paths outside the repository put in words"""
+    for pattern, words in OUTSIDE:
+        line = pattern.sub(words, line)
+    return line
+
+
 def run_lines(log, name):
     """Check lines and verdict of the last run of configuration NAME in LOG"""
     with open(log, errors="replace") as handle:
@@ -23,7 +35,7 @@ def run_lines(log, name):
     taken = []
     for line in lines[starts[-1] + 1:]:
         if CHECK_LINE.match(line):
-            taken.append(line)
+            taken.append(inside_terms(line))
         elif line.startswith("SIGNOFF "):
             if f" {name}:" not in line:
                 raise ValueError(f"verdict line of another run: {line}")
@@ -57,7 +69,8 @@ def main():
     verdict = report.get("verdict")
     release = "yes" if report.get("release") else "no"
     out = [f"# {args.title}",
-           f"# written by scripts/signoff_excerpt.py from the run's console output and report.json",
+           f"# written by scripts/signoff_excerpt.py from the run's console output and report.json"
+           f" (paths outside the repository put in words)",
            f"# {header}",
            *taken,
            f"# report.json: verdict {verdict}, release bars {release}",
