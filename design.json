@@ -74,7 +74,8 @@
       "+test=control",
       "+test=early_free",
       "+test=stress +seed=1",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=sizing"
     ]
   },
   "spec": "doc/interface.rst",
