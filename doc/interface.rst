@@ -26,7 +26,7 @@ Both clocks are timed with 20 ps of setup uncertainty and 5 ps of hold uncertain
 10 ps of hold in revision B0.
 A cycle in this document is a ``clk`` cycle unless it says otherwise.
 
-The parameter ``NUM_CONTEXTS`` (16 to 56, default 32) sets the number of packet
+The parameter ``NUM_CONTEXTS`` (16 to 56, default 28) sets the number of packet
 contexts.
 It changes only how many packets can be in flight, never an outcome described here.
 
@@ -477,7 +477,10 @@ cycles of a measurement window of at least 10,000 cycles after warm-up.
 During the window the stream is always valid, packets are 64 to 1,536 bytes on many
 queues, the record and host ports never stall, write responses return 32 cycles after
 the last W beat, and 16 contexts stay parked because firmware holds back its answers.
-It must be at least 990 at ``NUM_CONTEXTS`` = 32, the size the block is built with.
+It must be at least 990 at ``NUM_CONTEXTS`` = 28, the size the block is built with.
+The same figure must also be at least 990 when 16 queues (16 to 31) each hold one parked
+64-byte head and the stream runs 64-byte packets back to back on the other 16 queues
+(``parked_64b_beats_per_kcycle``).
 
 Misses
 ------

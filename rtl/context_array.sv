@@ -1,7 +1,7 @@
 // Context array
 
 module context_array #(
-  parameter int NUM_CONTEXTS = 32
+  parameter int NUM_CONTEXTS = 28
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -1,7 +1,7 @@
 // Translation unit
 
 module translation_unit #(
-  parameter int NUM_CONTEXTS = 32
+  parameter int NUM_CONTEXTS = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,

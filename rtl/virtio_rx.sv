@@ -1,7 +1,7 @@
 // Receive translation engine
 
 module virtio_rx #(
-  parameter int NUM_CONTEXTS = 32
+  parameter int NUM_CONTEXTS = 28
 ) (
   input  logic           clk,
   input  logic           ctrl_clk,
