@@ -269,7 +269,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FULL_CORES ?= 12
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci function early route-report flow-gate scan-shift xprop b0-impact clock-balance signoff
+.PHONY: ci function early route-report flow-gate scan-shift xprop b0-impact clock-balance check-outline signoff
 
 # Function checks of the sign-off command
 function:
@@ -322,6 +322,13 @@ b0-impact: $(BUILD)/views/$(DESIGN).sdc
 	  > $(CHECKS)/b0_impact.log 2>&1 || { tail -n 20 $(CHECKS)/b0_impact.log; exit 1; }
 	@grep '^b0_impact:' $(CHECKS)/b0_impact.log
 
+# Die area, rows and pins against release 1.1
+# The block is a drop-in replacement, so every pin keeps its layer, position and size.
+OUTLINE_REFERENCE := runs/release_1_1_outline.txt
+OUTLINE_DEF ?= $(BUILD)/route/$(DESIGN).def
+check-outline:
+	$(PYTHON) scripts/outline_pins.py check $(OUTLINE_REFERENCE) $(OUTLINE_DEF)
+
 # Clock insertion balance at both corners
 clock-balance: $(BUILD)/views/$(DESIGN).sdc
 	@mkdir -p $(CHECKS)
@@ -336,7 +343,7 @@ clock-balance: $(BUILD)/views/$(DESIGN).sdc
 # Whole sign-off runs and the project's own checks
 # Every check runs and the target fails at the end if any of them failed. The two sign-off runs go one after
 # the other, since each takes 15 to 22 GB at six threads and more at twelve.
-OWN_CHECKS := check-floorplan slvt scan-shift xprop b0-impact clock-balance check-views
+OWN_CHECKS := check-floorplan check-outline slvt scan-shift xprop b0-impact clock-balance check-views
 SIGNOFF_RECORD ?= --record
 # Both runs record their figures in runs/signoff.csv, each under its configuration's name.
 # SIGNOFF_RELEASE=--release applies the release bars to both runs
@@ -349,13 +356,15 @@ signoff: views
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed equiv"; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check SLVT_NETLIST=$(BUILD)/final/$(DESIGN).v || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check SLVT_NETLIST=$(BUILD)/final/$(DESIGN).v OUTLINE_DEF=$(BUILD)/final/$(DESIGN).def \
+	    || failed="$$failed $$check"; \
 	done; \
 	echo "signoff: revision B0 into build/signoff/$(DESIGN)_b0"; \
 	if $(MAKE) --no-print-directory b0 views-b0; then \
 	  $(MAKE) --no-print-directory b0-equiv || failed="$$failed b0-equiv"; \
 	  $(MAKE) --no-print-directory b0-budget || failed="$$failed b0-budget"; \
 	  $(MAKE) --no-print-directory check-views-b0 || failed="$$failed check-views-b0"; \
+	  $(MAKE) --no-print-directory check-outline OUTLINE_DEF=$(BUILD)/b0/$(DESIGN).def || failed="$$failed b0-check-outline"; \
 	  $(SIGNOFF) run signoff/$(DESIGN)_b0.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/$(DESIGN)_b0 \
 	    || failed="$$failed b0-sign-off"; \
 	else \
@@ -368,7 +377,7 @@ signoff: views
 # The function checks need no layout, so they run beside the layout steps, which stop at the first failure.
 # Their cores and the flow's together fill the machine's 15.
 CI_FUNCTION_CORES ?= 7
-CI_LAYOUT_STEPS := synth route check-floorplan early flow-gate equiv
+CI_LAYOUT_STEPS := synth route check-floorplan check-outline early flow-gate equiv
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: tools"
