@@ -74,7 +74,6 @@
       "+test=control",
       "+test=early_free",
       "+test=stress +seed=1",
-      "+test=stress +seed=2",
       "+test=sizing"
     ]
   },

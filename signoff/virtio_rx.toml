@@ -84,3 +84,11 @@ reason = "32 retire entries issue AXI IDs 0 to 31, so the response ID's top bit 
 [power]
 sources.VDD = [["M9", 8.760, 21.6], ["M9", 8.760, 64.8], ["M9", 8.760, 108.0], ["M9", 8.760, 151.2], ["M9", 8.760, 194.4], ["M9", 51.960, 21.6], ["M9", 51.960, 64.8], ["M9", 51.960, 108.0], ["M9", 51.960, 151.2], ["M9", 51.960, 194.4], ["M9", 95.160, 21.6], ["M9", 95.160, 64.8], ["M9", 95.160, 108.0], ["M9", 95.160, 151.2], ["M9", 95.160, 194.4], ["M9", 138.360, 21.6], ["M9", 138.360, 64.8], ["M9", 138.360, 108.0], ["M9", 138.360, 151.2], ["M9", 138.360, 194.4], ["M9", 181.560, 21.6], ["M9", 181.560, 64.8], ["M9", 181.560, 108.0], ["M9", 181.560, 151.2], ["M9", 181.560, 194.4], ["M9", 224.760, 21.6], ["M9", 224.760, 64.8], ["M9", 224.760, 108.0], ["M9", 224.760, 151.2], ["M9", 224.760, 194.4], ["M9", 267.960, 21.6], ["M9", 267.960, 64.8], ["M9", 267.960, 108.0], ["M9", 267.960, 151.2], ["M9", 267.960, 194.4], ["M9", 311.160, 21.6], ["M9", 311.160, 64.8], ["M9", 311.160, 108.0], ["M9", 311.160, 151.2], ["M9", 311.160, 194.4], ["M9", 354.360, 21.6], ["M9", 354.360, 64.8], ["M9", 354.360, 108.0], ["M9", 354.360, 151.2], ["M9", 354.360, 194.4]]
 sources.VSS = [["M9", 27.760, 21.6], ["M9", 27.760, 64.8], ["M9", 27.760, 108.0], ["M9", 27.760, 151.2], ["M9", 27.760, 194.4], ["M9", 70.960, 21.6], ["M9", 70.960, 64.8], ["M9", 70.960, 108.0], ["M9", 70.960, 151.2], ["M9", 70.960, 194.4], ["M9", 114.160, 21.6], ["M9", 114.160, 64.8], ["M9", 114.160, 108.0], ["M9", 114.160, 151.2], ["M9", 114.160, 194.4], ["M9", 157.360, 21.6], ["M9", 157.360, 64.8], ["M9", 157.360, 108.0], ["M9", 157.360, 151.2], ["M9", 157.360, 194.4], ["M9", 200.560, 21.6], ["M9", 200.560, 64.8], ["M9", 200.560, 108.0], ["M9", 200.560, 151.2], ["M9", 200.560, 194.4], ["M9", 243.760, 21.6], ["M9", 243.760, 64.8], ["M9", 243.760, 108.0], ["M9", 243.760, 151.2], ["M9", 243.760, 194.4], ["M9", 286.960, 21.6], ["M9", 286.960, 64.8], ["M9", 286.960, 108.0], ["M9", 286.960, 151.2], ["M9", 286.960, 194.4], ["M9", 330.160, 21.6], ["M9", 330.160, 64.8], ["M9", 330.160, 108.0], ["M9", 330.160, 151.2], ["M9", 330.160, 194.4]]
+
+# Second stress seed
+# The bench allows twelve runs, and the twelfth is the sizing run, so the second stress seed runs as an
+# extra bench. It counts toward coverage and mutants outside a release run only.
+[[extra_bench]]
+top = "virtio_rx_tb"
+files = ["tb/virtio_rx_tb.sv"]
+plusargs = ["+test=stress +seed=2"]
