@@ -64,6 +64,8 @@ module buffer_store (
   // open and the wide enables need registered state alone, not buf_valid.
   // record_hold is a copy of record_wait that keeps this fanout off the grant
   // logic. The registers take other bus data only while no record is valid.
+  // The record stays on the free clock, since a gate would clock it apart
+  // from the mean that the buf_data budget counts from (r32b: -14.9 ps).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_hold <= 1'b0;
@@ -147,6 +149,7 @@ module buffer_store (
   logic       retire_issued;
   logic       bind_taken;
   logic       retry;
+  logic       pending_clk;
   logic [3:0] grant_record;
   logic [3:0] grant_complete;
   logic [3:0] grant_retire;
@@ -186,12 +189,18 @@ module buffer_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant_new) begin
-      pending_queue <= record[119:112];
-      pending_macro <= record_macro;
-      pending_next  <= record_ptr + 3'd1;
-    end
+  // Keep the granted record for its post
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (grant_new),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_queue <= record[119:112];
+    pending_macro <= record_macro;
+    pending_next  <= record_ptr + 3'd1;
   end
 
   assign post_valid   = (record_issued & ~bind_taken) | retry_issued;
@@ -258,13 +267,35 @@ module buffer_store (
   assign bind_record = macro_rdata[bind_macro];
 
   // Register the retired slot
+  // The retire unit takes retire_rdata only two cycles after retire_ack, so
+  // the data register loads only after an acknowledged read.
   logic [1:0] retire_macro_q;
   logic [1:0] retire_macro_qq;
+  logic       retire_read;
+  logic       retire_clk;
 
   always_ff @(posedge clk) begin
     retire_macro_q  <= retire_macro;
     retire_macro_qq <= retire_macro_q;
-    retire_rdata    <= macro_rdata[retire_macro_qq][63:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_read <= 1'b0;
+    end else begin
+      retire_read <= retire_ack;
+    end
+  end
+
+  clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire_read),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk) begin
+    retire_rdata <= macro_rdata[retire_macro_qq][63:0];
   end
 
 endmodule

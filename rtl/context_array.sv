@@ -42,7 +42,9 @@ module context_array #(
   output logic [6:0]                  rd_first_block,
   output logic [63:0]                 rd_host_addr,
 
+  input  logic                        enter_valid,
   input  logic [7:0]                  enter_queue,
+  input  logic                        lookup_valid,
   input  logic [5:0]                  lookup_device,
   input  logic [51:0]                 lookup_page,
   output logic [(NUM_CONTEXTS+7)/8-1:0]   merge_group,
@@ -56,6 +58,7 @@ module context_array #(
   input  logic                        fault_now,
   input  logic                        reset_now,
 
+  input  logic                        select_valid,
   input  logic [5:0]                  select_ctx,
   input  logic                        park_valid,
   input  logic                        park_request,
@@ -200,7 +203,19 @@ module context_array #(
   end
 
   // Count contexts in use
-  always_ff @(posedge clk) begin
+  logic count_change;
+  logic busy_clk;
+
+  assign count_change = ctx_take || release_valid || free_valid;
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (count_change || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
     if (!rst_n) begin
       busy_count <= '0;
     end else begin
@@ -216,9 +231,29 @@ module context_array #(
   logic [5:0]  key_device [GROUPS];
   logic [51:0] key_page   [GROUPS];
 
+  logic queue_clk;
+  logic key_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (enter_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (lookup_valid || cmd_prepare),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_copy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk) begin
       key_queue[g] <= enter_queue;
+    end
+
+    always_ff @(posedge key_clk) begin
       if (cmd_prepare) begin
         key_device[g] <= cmd_device;
         key_page[g]   <= cmd_page;
@@ -239,6 +274,15 @@ module context_array #(
   end
 
   // Reduce each group of eight
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_reduce
     logic       group_merge;
     logic [3:0] group_count;
@@ -255,17 +299,27 @@ module context_array #(
     end
 
     always_ff @(posedge clk) begin
-      merge_group[g]               <= group_merge;
-      queue_group_count[4*g +: 4]  <= group_count;
+      merge_group[g] <= group_merge;
+    end
+
+    always_ff @(posedge count_clk) begin
+      queue_group_count[4*g +: 4] <= group_count;
     end
   end
 
   // Keep the command's compare
   // Contexts bound after this compare cannot park before the command takes effect.
-  always_ff @(posedge clk) begin
-    if (cmd_check) begin
-      cmd_match <= key_equal;
-    end
+  logic match_clk;
+
+  clock_gate u_match_gate (
+    .clk         (clk),
+    .enable      (cmd_check),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    cmd_match <= key_equal;
   end
 
   // Pick the next replay, then fetch its fields
@@ -297,6 +351,20 @@ module context_array #(
     if (pick_load) begin
       pick_ctx <= lowest(replay);
     end
+  end
+
+  // Open the fetch on a waiting pick
+  // The advance depends on cand_take, which is late, so it stays as the load enable behind the gate.
+  logic cand_clk;
+
+  clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
     if (pick_advance) begin
       cand_ctx <= pick_ctx;
       for (int i = 0; i < N; i++) begin
@@ -340,6 +408,18 @@ module context_array #(
     if (end_load) begin
       end_pick_ctx <= lowest(end_pending);
     end
+  end
+
+  logic emit_clk;
+
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (end_pick_valid),
+    .test_enable (scan_en),
+    .gated_clk   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
     if (end_advance) begin
       emit_ctx <= end_pick_ctx;
       for (int i = 0; i < N; i++) begin
@@ -352,9 +432,17 @@ module context_array #(
 
   // Decode the context of the E6 lookup into registers, for the park write at E7
   logic [N-1:0] select;
+  logic         select_clk;
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_valid),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
 
   for (genvar i = 0; i < N; i++) begin : g_select
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       select[i] <= select_ctx == 6'(i);
     end
   end

@@ -4,6 +4,7 @@ module csr_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ctrl_rst_n,
+  input  logic        scan_en,
   input  logic        request_toggle,
   input  logic        command_toggle,
   input  logic        sync_seen,
@@ -92,11 +93,18 @@ module csr_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_accept) begin
-      response_rdata <= reg_resp_rdata;
-      response_error <= reg_resp_error;
-    end
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_accept),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_rdata <= reg_resp_rdata;
+    response_error <= reg_resp_error;
   end
 
   // Hand commands over

@@ -129,7 +129,17 @@ module dma_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Register the burst facts of each bind
+  logic bind_clk;
+
+  clock_gate u_bind_gate (
+    .clk         (clk),
+    .enable      (bind_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge bind_clk) begin
     beats_ctx    <= bind_ctx[CTX_BITS-1:0];
     bind_beats   <= 7'((bind_pkt_len - 13'd1) >> 5);
     bind_first   <= bind_first_block;
@@ -263,10 +273,23 @@ module dma_engine #(
   end
 
   always_ff @(posedge clk) begin
-    copy_ctx      <= end_ctx;
-    copy_write    <= end_write;
-    copy_reason   <= end_reason;
     post_bypassed <= bypass;
+  end
+
+  // Copy each end given
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (end_valid),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_ctx    <= end_ctx;
+    copy_write  <= end_write;
+    copy_reason <= end_reason;
   end
 
   // Register the context read by the next cycle
@@ -411,9 +434,12 @@ module dma_engine #(
     end
   end
 
+  // Open the skid gate while the output register holds a burst
+  // The skid takes a burst only when the output register is full, and the
+  // skid is read only while its valid bit is set.
   clock_gate u_aw_skid_gate (
     .clk         (clk),
-    .enable      (~aw_skid_valid),
+    .enable      (dma_awvalid & ~aw_skid_valid),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -470,7 +496,19 @@ module dma_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the drop gate while a drop waits to post
+  // The post itself waits on retirement and the discard FIFO, too late for
+  // the gate, so it stays on the hold multiplexers.
+  logic drop_clk;
+
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_post_valid),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
     if (post_drop) begin
       drop_queue       <= rd_queue;
       drop_slot        <= rd_slot;
@@ -707,26 +745,61 @@ module dma_engine #(
 
   // Keep the line facts until its data returns
   localparam int META_WIDTH = 6 + 1 + 1 + 1 + 7 + 5;
+  localparam int META_PTR   = $clog2(LINE_DEPTH);
 
+  logic [META_WIDTH-1:0] meta_entry;
   logic [META_WIDTH-1:0] meta_head;
+  logic [META_WIDTH-1:0] meta_store [LINE_DEPTH];
+  logic [META_PTR-1:0]   meta_wr_ptr;
+  logic [META_PTR-1:0]   meta_rd_ptr;
+  logic                  meta_full;
   logic                  line_pop;
   logic                  line_empty;
 
-  flop_fifo #(
-    .DEPTH (LINE_DEPTH),
-    .WIDTH (META_WIDTH)
-  ) u_meta_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (read_go),
-    .push_data ({read_ctx, line_last & read_odd, line_last,
-                 line_last | (read_line[1:0] == 2'd3), line_block, read_len_low}),
-    .pop       (line_pop),
-    .head_data (meta_head),
-    .empty     (),
-    .full      (),
-    .count     (meta_count)
-  );
+  assign meta_entry = {read_ctx, line_last & read_odd, line_last,
+                       line_last | (read_line[1:0] == 2'd3), line_block, read_len_low};
+  assign meta_full  = meta_count[META_PTR];
+
+  // Step the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_wr_ptr <= '0;
+      meta_rd_ptr <= '0;
+      meta_count  <= '0;
+    end else begin
+      if (read_go) begin
+        meta_wr_ptr <= meta_wr_ptr + 1'b1;
+      end
+      if (line_pop) begin
+        meta_rd_ptr <= meta_rd_ptr + 1'b1;
+      end
+      meta_count <= meta_count + (META_PTR+1)'(read_go) - (META_PTR+1)'(line_pop);
+    end
+  end
+
+  // Store each entry behind its own clock gate
+  // The staging check in read_go comes too late for a gate, so the free entry
+  // at the write pointer loads in every cycle of a burst read, pushed or not.
+  // The head is read only while the queue holds a line.
+  for (genvar i = 0; i < LINE_DEPTH; i++) begin : g_meta
+    logic                  entry_clk;
+    logic [META_WIDTH-1:0] stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (read_active && !meta_full && meta_wr_ptr == META_PTR'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= meta_entry;
+    end
+
+    assign meta_store[i] = stored;
+  end
+
+  assign meta_head = meta_store[meta_rd_ptr];
 
   // Hold the returned lines
   // The read pointer is one-hot, so each half line reaches the beat through
@@ -736,9 +809,12 @@ module dma_engine #(
   logic [LINE_PTR-1:0]   line_wr_ptr;
   logic [LINE_DEPTH-1:0] line_rd_sel;
   logic [LINE_PTR:0]     line_count;
+  logic [LINE_PTR:0]     line_count_next;
   logic [511:0]          line_store [LINE_DEPTH];
 
   // Step the pointers
+  assign line_count_next = line_count + (LINE_PTR+1)'(rd_data_valid) - (LINE_PTR+1)'(line_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_wr_ptr <= '0;
@@ -751,7 +827,7 @@ module dma_engine #(
       if (line_pop) begin
         line_rd_sel <= {line_rd_sel[LINE_DEPTH-2:0], line_rd_sel[LINE_DEPTH-1]};
       end
-      line_count <= line_count + (LINE_PTR+1)'(rd_data_valid) - (LINE_PTR+1)'(line_pop);
+      line_count <= line_count_next;
     end
   end
 
@@ -813,9 +889,9 @@ module dma_engine #(
   // Hold beats in two output slots
   // Beats enter the slots in turn and leave them in turn. A slot loads only
   // when it is empty, which registers alone decide, so dma_wready reaches no
-  // data register: it reaches the slots' valid bits, the read pointer's
-  // copies and the block and context free registers. The data pins take the
-  // slot that the read pointer names through one multiplexer.
+  // data register: it reaches the slots' valid bits and load registers, the
+  // read pointer's copies and the block and context free registers. The data
+  // pins take the slot that the read pointer names through one multiplexer.
   localparam int W_GROUPS = 18;
 
   logic [1:0]   slot_valid;
@@ -823,6 +899,8 @@ module dma_engine #(
   logic         slot_rd;
   logic [W_GROUPS-1:0] rd_copy;
   logic [1:0]   slot_load;
+  logic [1:0]   slot_valid_next;
+  logic         slot_wr_next;
   logic [255:0] line_beat;
   logic [31:0]  beat_strb;
   logic [255:0] slot_data [2];
@@ -841,6 +919,13 @@ module dma_engine #(
   assign w_accept   = head_valid & dma_wready;
   assign beat_strb  = packet_done ? last_strb : '1;
 
+  // Find the slot state of the next cycle
+  assign slot_wr_next = slot_wr ^ w_load;
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot_next
+    assign slot_valid_next[k] = slot_load[k] | (slot_valid[k] & ~(w_accept & (slot_rd == 1'(k))));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
@@ -848,16 +933,8 @@ module dma_engine #(
       slot_rd    <= 1'b0;
       rd_copy    <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (slot_load[k]) begin
-          slot_valid[k] <= 1'b1;
-        end else if (w_accept && slot_rd == 1'(k)) begin
-          slot_valid[k] <= 1'b0;
-        end
-      end
-      if (w_load) begin
-        slot_wr <= ~slot_wr;
-      end
+      slot_valid <= slot_valid_next;
+      slot_wr    <= slot_wr_next;
       if (w_accept) begin
         slot_rd <= ~slot_rd;
         rd_copy <= ~rd_copy;
@@ -865,25 +942,42 @@ module dma_engine #(
     end
   end
 
-  // Each slot's registers load through hold multiplexers
-  // The load enables come from registers in the engine's core, far from the
-  // slots beside the pins, and a clock gate would want its enable ahead of its
-  // own early clock; the multiplexers leave the slots on the register tree.
+  // Load each slot behind its own clock gate
+  // The gate takes its enable from a register in the slot's region that holds
+  // the slot's load of the next cycle, because a gate's clock runs ahead of the
+  // slot registers and an enable from the engine's core reached it too late.
+  // The register equals slot_load in every cycle.
   for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic       loading;
+    logic       slot_clk;
     logic       last;
     logic       frees_block;
     logic       frees_ctx;
     logic [6:0] block;
     logic [5:0] ctx;
 
+    // Register the load of the next cycle
     always_ff @(posedge clk) begin
-      if (slot_load[k]) begin
-        last        <= packet_done;
-        frees_block <= line_done & meta_free;
-        frees_ctx   <= packet_done;
-        block       <= meta_block;
-        ctx         <= meta_ctx;
+      if (!rst_n) begin
+        loading <= 1'b0;
+      end else begin
+        loading <= (line_count_next != '0) & ~slot_valid_next[k] & (slot_wr_next == 1'(k));
       end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (loading),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      last        <= packet_done;
+      frees_block <= line_done & meta_free;
+      frees_ctx   <= packet_done;
+      block       <= meta_block;
+      ctx         <= meta_ctx;
     end
 
     assign slot_last[k]       = last;
@@ -895,10 +989,8 @@ module dma_engine #(
     for (genvar g = 0; g < 16; g++) begin : g_data
       logic [15:0] data;
 
-      always_ff @(posedge clk) begin
-        if (slot_load[k]) begin
-          data <= line_beat[16*g +: 16];
-        end
+      always_ff @(posedge slot_clk) begin
+        data <= line_beat[16*g +: 16];
       end
 
       assign slot_data[k][16*g +: 16] = data;
@@ -907,10 +999,8 @@ module dma_engine #(
     for (genvar g = 0; g < 2; g++) begin : g_strb
       logic [15:0] strb;
 
-      always_ff @(posedge clk) begin
-        if (slot_load[k]) begin
-          strb <= beat_strb[16*g +: 16];
-        end
+      always_ff @(posedge slot_clk) begin
+        strb <= beat_strb[16*g +: 16];
       end
 
       assign slot_strb[k][16*g +: 16] = strb;
@@ -1048,7 +1138,17 @@ module dma_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the busy bits on an allocation or a response
+  logic busy_clk;
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (post_valid | b_new | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
@@ -1083,23 +1183,40 @@ module dma_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sync_active <= 1'b0;
-      sync_mask   <= '0;
-      sync_count  <= '0;
       sync_done   <= 1'b0;
     end else begin
       sync_done <= 1'b0;
       if (sync_req) begin
         sync_active <= 1'b1;
-        sync_mask   <= (sync_mask | busy | alloc_mask) & ~response_mask;
-        sync_count  <= owed_next;
-      end else begin
-        sync_mask  <= (sync_mask | (sync_settle ? alloc_mask : '0)) & ~response_mask;
-        sync_count <= sync_count - END_BITS'(sync_settle);
-        if (sync_active && sync_count == '0 && sync_mask == '0) begin
-          sync_active <= 1'b0;
-          sync_done   <= 1'b1;
-        end
+      end else if (sync_active && sync_count == '0 && sync_mask == '0) begin
+        sync_active <= 1'b0;
+        sync_done   <= 1'b1;
       end
+    end
+  end
+
+  // Clock the mask and count only around a SYNC
+  // Both are zero whenever no SYNC is active, since the SYNC ends only once
+  // they are, and they stay zero until the next request.
+  logic sync_clk;
+
+  clock_gate u_sync_gate (
+    .clk         (clk),
+    .enable      (sync_req | sync_active | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sync_clk)
+  );
+
+  always_ff @(posedge sync_clk) begin
+    if (!rst_n) begin
+      sync_mask  <= '0;
+      sync_count <= '0;
+    end else if (sync_req) begin
+      sync_mask  <= (sync_mask | busy | alloc_mask) & ~response_mask;
+      sync_count <= owed_next;
+    end else begin
+      sync_mask  <= (sync_mask | (sync_settle ? alloc_mask : '0)) & ~response_mask;
+      sync_count <= sync_count - END_BITS'(sync_settle);
     end
   end
 

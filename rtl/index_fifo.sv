@@ -31,8 +31,17 @@ module index_fifo #(
     end
   end
 
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
   for (genvar k = 0; k < 4; k++) begin : g_copy
-    always_ff @(posedge clk) begin
+    always_ff @(posedge copy_clk) begin
       push_copy[k] <= push_index;
     end
   end

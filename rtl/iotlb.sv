@@ -3,9 +3,11 @@
 module iotlb (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        new_enable,
   input  logic [7:0]  new_set,
+  input  logic        replay_valid,
   input  logic        replay_enable,
   input  logic [7:0]  replay_set,
   input  logic [5:0]  key_device,
@@ -30,6 +32,19 @@ module iotlb (
   logic [3:0]            way_hit;
   logic [ENTRY_BITS-1:0] entry [4];
 
+  // Load every way's address for any access that may start
+  // A waiting replay opens the gate whether or not it is taken, because the
+  // take comes through the command sequencer too late for the enable. A way
+  // not accessed takes some set, which is harmless as its macro stays idle.
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (new_enable || replay_valid || write_now),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic                  macro_enable;
     logic                  macro_write;
@@ -38,6 +53,9 @@ module iotlb (
     logic [ENTRY_BITS-2:0] macro_wdata;
     logic [127:0]          macro_rdata;
     logic                  writes_here;
+    logic                  read_late;
+    logic                  data_clk;
+    logic                  entry_clk;
 
     assign writes_here = write_now && write_way_mask[w];
     assign write_done[w] = macro_write;
@@ -54,12 +72,12 @@ module iotlb (
     end
 
     // Keep a new lookup's set to a single mux in front of the register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge address_clk) begin
       if (new_enable) begin
         macro_addr <= new_set;
       end else if (writes_here) begin
         macro_addr <= write_set;
-      end else if (replay_enable) begin
+      end else begin
         macro_addr <= replay_set;
       end
     end
@@ -74,10 +92,15 @@ module iotlb (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_mask[w]) begin
-        macro_wdata <= {load_gpa_page, load_tag, load_device};
-      end
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load_mask[w]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      macro_wdata <= {load_gpa_page, load_tag, load_device};
     end
 
     sram_256x128 u_way (
@@ -90,7 +113,24 @@ module iotlb (
     );
 
     // Register the entry beside the macro
+    // The macro output changes only after an enabled cycle, so the entry
+    // loads one cycle after each access and holds the same word otherwise.
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_late <= 1'b0;
+      end else begin
+        read_late <= macro_enable;
+      end
+    end
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (read_late),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       entry[w] <= macro_rdata[ENTRY_BITS-1:0];
     end
 

@@ -5,6 +5,7 @@ module miss_handler #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        cmd_valid,
   output logic                        cmd_ready,
@@ -61,6 +62,7 @@ module miss_handler #(
   output logic                        decide_request,
   output logic [3:0]                  decide_reason,
 
+  input  logic                        held_enable,
   input  logic                        hold_valid,
   input  logic [4:0]                  hold_blocks,
   input  logic                        park_valid,
@@ -133,13 +135,32 @@ module miss_handler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_push) begin
-      queue_opcode[cmd_tail] <= cmd_opcode;
-      queue_device[cmd_tail] <= cmd_device;
-      queue_index[cmd_tail]  <= cmd_index;
-      queue_page[cmd_tail]   <= cmd_page;
+  // Store each entry behind its own clock gate
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clk;
+    logic [3:0]  opcode_stored;
+    logic [5:0]  device_stored;
+    logic [1:0]  index_stored;
+    logic [51:0] page_stored;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (cmd_push && (cmd_tail == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      opcode_stored <= cmd_opcode;
+      device_stored <= cmd_device;
+      index_stored  <= cmd_index;
+      page_stored   <= cmd_page;
     end
+
+    assign queue_opcode[i] = opcode_stored;
+    assign queue_device[i] = device_stored;
+    assign queue_index[i]  = index_stored;
+    assign queue_page[i]   = page_stored;
   end
 
   always_ff @(posedge clk) begin
@@ -162,14 +183,28 @@ module miss_handler #(
 
   // Sweep the IOTLB and region table after reset
   logic [7:0] init_addr;
+  logic       init_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_active <= 1'b1;
-      init_addr   <= '0;
     end else if (init_active) begin
-      init_addr   <= init_addr + 8'd1;
       init_active <= init_addr != 8'd255;
+    end
+  end
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (init_active || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
+    if (!rst_n) begin
+      init_addr <= '0;
+    end else begin
+      init_addr <= init_addr + 8'd1;
     end
   end
 
@@ -227,7 +262,18 @@ module miss_handler #(
   assign head_key_device = queue_device[cmd_head];
   assign head_key_page   = queue_page[cmd_head];
 
-  always_ff @(posedge clk) begin
+  // Open the key load while a command waits
+  // cmd_load is late, so it stays as the load enable behind the gate.
+  logic key_clk;
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (cmd_count != 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (cmd_load) begin
       cmd_key_device <= head_key_device;
       cmd_key_page   <= head_key_page;
@@ -348,7 +394,16 @@ module miss_handler #(
   // A replay leaves the count at the end of its E3 cycle instead of at its pick. The
   // miss one stage ahead reads held_blocks at E4 in that cycle and decides first, so it
   // must still count the replay's blocks.
-  always_ff @(posedge clk) begin
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (!rst_n) begin
       held_count  <= '0;
       held_blocks <= '0;
@@ -396,13 +451,22 @@ module miss_handler #(
     end
   end
 
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    rq_write_addr <= req_tail;
+    rq_write_data <= {6'b0, push_device, push_page};
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      rq_write_addr <= req_tail;
-      rq_write_data <= {6'b0, push_device, push_page};
-    end
     rq_read_addr <= req_head_next;
-    head_entry   <= rq_read_data[57:0];
   end
 
   regfile_64x64 u_request_queue (
@@ -426,18 +490,41 @@ module miss_handler #(
   logic [31:0] cnt_errors;
   logic [31:0] cnt_drop_req_full;
 
-  always_ff @(posedge clk) begin
+  logic park_count_clk;
+  logic end_count_clk;
+
+  clock_gate u_park_count_gate (
+    .clk         (clk),
+    .enable      (park_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (park_count_clk)
+  );
+
+  clock_gate u_end_count_gate (
+    .clk         (clk),
+    .enable      (end_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (end_count_clk)
+  );
+
+  always_ff @(posedge park_count_clk) begin
     if (!rst_n) begin
       cnt_miss_requests <= '0;
       cnt_merged        <= '0;
+    end else begin
+      cnt_miss_requests <= cnt_miss_requests + 32'(park_valid && park_request);
+      cnt_merged        <= cnt_merged + 32'(park_valid && !park_request);
+    end
+  end
+
+  always_ff @(posedge end_count_clk) begin
+    if (!rst_n) begin
       cnt_drop_cap      <= '0;
       cnt_drop_budget   <= '0;
       cnt_drop_fault    <= '0;
       cnt_errors        <= '0;
       cnt_drop_req_full <= '0;
     end else begin
-      cnt_miss_requests <= cnt_miss_requests + 32'(park_valid && park_request);
-      cnt_merged        <= cnt_merged + 32'(park_valid && !park_request);
       cnt_drop_cap      <= cnt_drop_cap + 32'(end_valid && (end_reason == 4'd5));
       cnt_drop_budget   <= cnt_drop_budget + 32'(end_valid && (end_reason == 4'd6));
       cnt_drop_fault    <= cnt_drop_fault + 32'(end_valid && (end_reason == 4'd7));
@@ -468,8 +555,6 @@ module miss_handler #(
       access_busy     <= 1'b0;
       access_wait     <= '0;
       treg_resp_valid <= 1'b0;
-      park_cap        <= 6'd8;
-      park_cap_less   <= 6'd7;
     end else begin
       treg_resp_valid <= 1'b0;
       if (treg_req_valid) begin
@@ -482,19 +567,49 @@ module miss_handler #(
           treg_resp_valid <= 1'b1;
         end
       end
-      if (access_first && access_write && (access_addr == 16'h0100)) begin
-        park_cap      <= access_wdata[5:0];
-        park_cap_less <= access_wdata[5:0] - 6'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (treg_req_valid) begin
-      access_write <= treg_req_write;
-      access_addr  <= treg_req_addr;
-      access_wdata <= treg_req_wdata[5:0];
+  // Take the request behind its own gate
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (treg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_write <= treg_req_write;
+    access_addr  <= treg_req_addr;
+    access_wdata <= treg_req_wdata[5:0];
+  end
+
+  // Clock the access registers only during an access
+  // The request queue head is read by the response alone, so it follows the
+  // read data only while an access waits.
+  logic access_clk;
+
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_busy || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
+      park_cap      <= 6'd8;
+      park_cap_less <= 6'd7;
+    end else if (access_first && access_write && (access_addr == 16'h0100)) begin
+      park_cap      <= access_wdata[5:0];
+      park_cap_less <= access_wdata[5:0] - 6'd1;
     end
+  end
+
+  always_ff @(posedge access_clk) begin
+    head_entry <= rq_read_data[57:0];
     if (access_busy && (access_wait == 2'd3)) begin
       treg_resp_rdata <= access_write ? 32'd0 : read_data;
     end

@@ -271,7 +271,16 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic drop_entry_clk;
+
+  clock_gate u_drop_entry_gate (
+    .clk         (clk),
+    .enable      (drop_a_valid | drop_b_valid),
+    .test_enable (scan_en),
+    .gated_clk   (drop_entry_clk)
+  );
+
+  always_ff @(posedge drop_entry_clk) begin
     if (drop_a_valid) begin
       drop_entry[drop_wr_ptr] <= drop_a_queue;
     end
@@ -303,10 +312,19 @@ module queue_state (
     end
   end
 
-  // Register the read count every cycle and add one behind the register
+  // Register the read count and add one behind the register
   // The fields are used only while count_write is set, which follows
-  // event_done by one edge, so they need no load enable.
-  always_ff @(posedge clk) begin
+  // event_done by one edge, so they load only with event_done.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (event_done),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     count_queue <= event_queue;
     count_read  <= port_drop;
   end
@@ -325,10 +343,17 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drop_pop) begin
-      event_queue <= drop_entry[drop_rd_ptr];
-    end
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (drop_pop),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_queue <= drop_entry[drop_rd_ptr];
   end
 
   // Queue carries into the macro
@@ -356,10 +381,17 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (carry_push) begin
-      carry_entry[carry_wr_ptr] <= count_queue;
-    end
+  logic carry_clk;
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (carry_push),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry_entry[carry_wr_ptr] <= count_queue;
   end
 
   // Update every queue
@@ -378,6 +410,21 @@ module queue_state (
   assign write_value = rst_n ? post_next : 3'd0;
   assign bind_value  = rst_n ? bind_next : 3'd0;
   assign drop_value  = rst_n ? count_sum[3:0] : 4'd0;
+
+  // Gate the enable flags with the configuration write
+  logic cfg_clk;
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  // Gate the done flags and the pick mask of each group of 16 queues
+  // A group's clock runs only when a completion or a commit names one of its
+  // queues, the only events that change its flags.
+  logic [15:0] group_clk;
 
   for (genvar q = 0; q < 256; q++) begin : g_queue
     assign is_bind[q]   = bind_valid & (bind_queue == 8'(q));
@@ -446,7 +493,7 @@ module queue_state (
     assign retire_ptr[q] = retire_stored;
     assign drop_low[q]   = drop_stored;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge cfg_clk) begin
       if (!rst_n) begin
         enable[q] <= 1'b0;
       end else if (is_cfg[q]) begin
@@ -472,7 +519,7 @@ module queue_state (
     assign done_seen   = done_by_age[q] | done_hit;
     assign done_next   = is_commit[q] ? {done_hit[0], done_seen[3:1]} : done_seen;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[q / 16]) begin
       if (!rst_n) begin
         done_by_age[q] <= '0;
       end else begin
@@ -491,6 +538,27 @@ module queue_state (
     assign ready_next[q] = is_commit[q] ? ready_after : ready_now;
   end
 
+  // Note a change of the ready flags or the retire pointers
+  // The pick registers load a cycle after a completion or a commit, and once
+  // after reset.
+  logic ready_changed;
+  logic ready_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_changed <= 1'b1;
+    end else begin
+      ready_changed <= done_valid | commit_valid;
+    end
+  end
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (ready_changed | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
   // Pick the first ready queue of each group
   for (genvar g = 0; g < 16; g++) begin : g_group
     logic        found;
@@ -499,6 +567,17 @@ module queue_state (
     logic [15:0] first_next;
     logic [15:0] first;
     logic [1:0]  slot;
+    logic        group_event;
+
+    // Gate the group on its completions and commits
+    assign group_event = (done_valid & (done_queue[7:4] == 4'(g))) | (commit_valid & (commit_queue[7:4] == 4'(g)));
+
+    clock_gate u_group_gate (
+      .clk         (clk),
+      .enable      (group_event | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk[g])
+    );
 
     always_comb begin
       found = 1'b0;
@@ -511,7 +590,7 @@ module queue_state (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ready_clk) begin
       if (!rst_n) begin
         ready_group[g] <= 1'b0;
       end else begin
@@ -530,7 +609,7 @@ module queue_state (
       assign first_next[i] = group_next[i] & ~|group_next[i-1:0];
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[g]) begin
       if (!rst_n) begin
         first <= 16'd1;
       end else begin
@@ -546,7 +625,7 @@ module queue_state (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge ready_clk) begin
       ready_index[4*g +: 4] <= index;
       ready_slot[2*g +: 2]  <= slot;
     end
@@ -654,27 +733,50 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_req_valid) begin
-      reg_write_q  <= reg_req_write;
-      reg_queue_q  <= reg_queue;
-      reg_field_q  <= reg_field;
-      reg_device_q <= reg_req_wdata[13:8];
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    reg_write_q  <= reg_req_write;
+    reg_queue_q  <= reg_queue;
+    reg_field_q  <= reg_field;
+    reg_device_q <= reg_req_wdata[13:8];
+  end
+
+  // Step the sweep address after reset
+  logic sweep_clk;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      ((step == SWEEP) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    if (!rst_n) begin
+      sweep_addr   <= '0;
+      sweep_issued <= 1'b0;
+    end else begin
+      sweep_addr   <= seq_addr;
+      sweep_issued <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step         <= SWEEP;
-      sweep_addr   <= '0;
-      sweep_issued <= 1'b0;
-      first_taken  <= 1'b0;
+      step        <= SWEEP;
+      first_taken <= 1'b0;
     end else begin
       first_taken <= first_accept;
       case (step)
         SWEEP: begin
-          sweep_addr   <= seq_addr;
-          sweep_issued <= 1'b1;
           if (sweep_last) begin
             step <= IDLE;
           end
@@ -706,15 +808,23 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step == IDLE) begin
-      op_carry  <= ~reg_pending;
-      op_cfg    <= reg_pending & reg_write_q & (reg_field_q == 2'd0);
-      op_write  <= ~reg_pending | (reg_write_q & (reg_field_q == 2'd0));
-      op_field  <= reg_field_q;
-      op_queue  <= seq_addr;
-      op_device <= reg_device_q;
-    end
+  // Take the operation in IDLE
+  logic op_clk;
+
+  clock_gate u_op_gate (
+    .clk         (clk),
+    .enable      (step == IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk) begin
+    op_carry  <= ~reg_pending;
+    op_cfg    <= reg_pending & reg_write_q & (reg_field_q == 2'd0);
+    op_write  <= ~reg_pending | (reg_write_q & (reg_field_q == 2'd0));
+    op_field  <= reg_field_q;
+    op_queue  <= seq_addr;
+    op_device <= reg_device_q;
   end
 
   // Drive the macro registers, the packet read first
@@ -745,18 +855,33 @@ module queue_state (
   assign bind_device = mem_rdata[13:8];
 
   // Register the row
-  always_ff @(posedge clk) begin
-    if (step == WAIT) begin
-      row <= {mem_rdata[59:32], mem_rdata[13:8]};
-    end
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (step == WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row <= {mem_rdata[59:32], mem_rdata[13:8]};
   end
 
   // Build the changed row
-  always_ff @(posedge clk) begin
-    if (step == SWEEP) begin
-      mem_wdata <= '0;
-    end else if (step == DATA) begin
-      mem_wdata        <= '0;
+  // The row is cleared in SWEEP and built in DATA, the two steps of the gate.
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk         (clk),
+    .enable      ((step == SWEEP) | (step == DATA)),
+    .test_enable (scan_en),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    mem_wdata <= '0;
+    if (step == DATA) begin
       mem_wdata[59:32] <= op_carry ? row[33:6] + 28'd1 : row[33:6];
       mem_wdata[13:8]  <= op_cfg ? op_device : row[5:0];
     end
@@ -780,15 +905,22 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_status) begin
-      status_enable  <= port_enable;
-      status_write   <= port_write;
-      status_bind    <= port_bind;
-      status_retire  <= port_retire;
-      status_drop    <= port_drop;
-      status_carries <= carries;
-    end
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (port_status),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    status_enable  <= port_enable;
+    status_write   <= port_write;
+    status_bind    <= port_bind;
+    status_retire  <= port_retire;
+    status_drop    <= port_drop;
+    status_carries <= carries;
   end
 
   // Answer the register access
@@ -808,14 +940,21 @@ module queue_state (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step == DATA && captured) begin
-      case (op_field)
-        2'd0:    reg_resp_rdata <= {18'd0, row[5:0], 7'd0, status_enable};
-        2'd1:    reg_resp_rdata <= {row[33:6] + 28'(status_carries), status_drop};
-        default: reg_resp_rdata <= status_word;
-      endcase
-    end
+  logic resp_clk;
+
+  clock_gate u_resp_gate (
+    .clk         (clk),
+    .enable      ((step == DATA) & captured),
+    .test_enable (scan_en),
+    .gated_clk   (resp_clk)
+  );
+
+  always_ff @(posedge resp_clk) begin
+    case (op_field)
+      2'd0:    reg_resp_rdata <= {18'd0, row[5:0], 7'd0, status_enable};
+      2'd1:    reg_resp_rdata <= {row[33:6] + 28'(status_carries), status_drop};
+      default: reg_resp_rdata <= status_word;
+    endcase
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module region_table (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         lookup_enable,
   input  logic [5:0]   lookup_device,
@@ -35,12 +36,32 @@ module region_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_now) begin
-      write_late_mask   <= write_pair_mask;
-      write_late_device <= write_device;
-    end
+  // Keep the written pairs and device
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_late_mask   <= write_pair_mask;
+    write_late_device <= write_device;
   end
+
+  // Load every pair's address for a lookup or a write
+  // A pair left out of a write takes the lookup device, which is harmless
+  // because its macro is not enabled in that cycle.
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (write_late || lookup_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
 
   logic [REGION_BITS-1:0] row [8];
 
@@ -52,6 +73,9 @@ module region_table (
     logic [239:0] macro_wdata;
     logic [255:0] macro_rdata;
     logic         writes_here;
+    logic         read_late;
+    logic         data_clk;
+    logic         row_clk;
 
     assign writes_here   = write_late && write_late_mask[p];
     assign write_done[p] = macro_write;
@@ -67,12 +91,8 @@ module region_table (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (writes_here) begin
-        macro_addr <= write_late_device;
-      end else if (lookup_enable) begin
-        macro_addr <= lookup_device;
-      end
+    always_ff @(posedge address_clk) begin
+      macro_addr <= writes_here ? write_late_device : lookup_device;
     end
 
     // Take the write data when the command is accepted
@@ -85,10 +105,15 @@ module region_table (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (load_mask[p]) begin
-        macro_wdata <= {load_data[247:128], load_data[119:0]};
-      end
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (load_mask[p]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      macro_wdata <= {load_data[247:128], load_data[119:0]};
     end
 
     sram_64x256 u_pair (
@@ -101,7 +126,24 @@ module region_table (
     );
 
     // Register both regions beside the macro
+    // The macro output changes only after an enabled cycle, so the rows load
+    // one cycle after each access and hold the same word otherwise.
     always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_late <= 1'b0;
+      end else begin
+        read_late <= macro_enable;
+      end
+    end
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (read_late),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       row[2*p]   <= {macro_rdata[127], macro_rdata[119:0]};
       row[2*p+1] <= {macro_rdata[255], macro_rdata[247:128]};
     end

@@ -3,6 +3,7 @@
 module register_router (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // Requests from the control slave
   input  logic           reg_req_valid,
@@ -42,18 +43,49 @@ module register_router (
   logic [31:0] cnt_no_buffer;
   logic [31:0] cnt_written;
   logic [31:0] cnt_write_errors;
+  logic [3:0]  count_event;
+  logic [3:0]  count_clk;
 
-  always_ff @(posedge clk) begin
+  assign count_event = {write_error_event, written_event, nobuf_packet, rx_packet};
+
+  for (genvar i = 0; i < 4; i++) begin : g_count_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (count_event[i] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[i])
+    );
+  end
+
+  always_ff @(posedge count_clk[0]) begin
     if (!rst_n) begin
-      cnt_rx_packets   <= '0;
-      cnt_no_buffer    <= '0;
-      cnt_written      <= '0;
+      cnt_rx_packets <= '0;
+    end else begin
+      cnt_rx_packets <= cnt_rx_packets + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[1]) begin
+    if (!rst_n) begin
+      cnt_no_buffer <= '0;
+    end else begin
+      cnt_no_buffer <= cnt_no_buffer + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[2]) begin
+    if (!rst_n) begin
+      cnt_written <= '0;
+    end else begin
+      cnt_written <= cnt_written + 32'd1;
+    end
+  end
+
+  always_ff @(posedge count_clk[3]) begin
+    if (!rst_n) begin
       cnt_write_errors <= '0;
     end else begin
-      cnt_rx_packets   <= cnt_rx_packets + 32'(rx_packet);
-      cnt_no_buffer    <= cnt_no_buffer + 32'(nobuf_packet);
-      cnt_written      <= cnt_written + 32'(written_event);
-      cnt_write_errors <= cnt_write_errors + 32'(write_error_event);
+      cnt_write_errors <= cnt_write_errors + 32'd1;
     end
   end
 
@@ -108,22 +140,29 @@ module register_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_req_valid) begin
-      treg_req_write <= reg_req_write;
-      treg_req_addr  <= reg_req_addr;
-      treg_req_wdata <= reg_req_wdata;
-      qreg_req_write <= reg_req_write;
-      qreg_req_addr  <= reg_req_addr[11:2];
-      qreg_req_wdata <= reg_req_wdata;
-    end
-  end
-
-  // Answer local and unmapped accesses at once
+  // Capture the request fields behind one gate
+  logic        request_clk;
   logic        local_valid;
   logic        local_error;
   logic [31:0] local_rdata;
 
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (reg_req_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    treg_req_write <= reg_req_write;
+    treg_req_addr  <= reg_req_addr;
+    treg_req_wdata <= reg_req_wdata;
+    qreg_req_write <= reg_req_write;
+    qreg_req_addr  <= reg_req_addr[11:2];
+    qreg_req_wdata <= reg_req_wdata;
+  end
+
+  // Answer local and unmapped accesses at once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_valid <= 1'b0;
@@ -132,14 +171,23 @@ module register_router (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reg_req_valid) begin
-      local_error <= ~local_hit & ~to_translation & ~to_queue;
-      local_rdata <= (local_hit && !reg_req_write) ? local_data : 32'd0;
-    end
+  always_ff @(posedge request_clk) begin
+    local_error <= ~local_hit & ~to_translation & ~to_queue;
+    local_rdata <= (local_hit && !reg_req_write) ? local_data : 32'd0;
   end
 
   // Return the response
+  // The response fields load only with a response. The control crossing
+  // reads them only while reg_resp_valid is set.
+  logic response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (local_valid | treg_resp_valid | qreg_resp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reg_resp_valid <= 1'b0;
@@ -148,7 +196,7 @@ module register_router (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge response_clk) begin
     if (local_valid) begin
       reg_resp_rdata <= local_rdata;
       reg_resp_error <= local_error;

@@ -81,7 +81,16 @@ module retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic entry_q_clk;
+
+  clock_gate u_entry_q_gate (
+    .clk         (clk),
+    .enable      (entry_write),
+    .test_enable (scan_en),
+    .gated_clk   (entry_q_clk)
+  );
+
+  always_ff @(posedge entry_q_clk) begin
     entry_id_q   <= entry_id[4:0];
     entry_data_q <= {entry_queue, entry_slot, entry_buf_id, entry_len};
   end
@@ -157,7 +166,18 @@ module retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the next register's gate while a response or drop waits
+  // The takes themselves come late, so they stay on the hold multiplexers.
+  logic next_clk;
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (response_valid | drop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
     if (take_response) begin
       next_queue  <= response_entry[38:31];
       next_slot   <= response_entry[30:29];
@@ -170,7 +190,17 @@ module retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the held register's gate while the next register is full
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (next_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (next_move) begin
       held_queue  <= next_queue;
       held_slot   <= next_slot;
@@ -323,8 +353,33 @@ module retire (
 
   always_ff @(posedge clk) begin
     commit_queue <= commit_now_queue;
-    ack_queue_1  <= retire_queue;
-    ack_queue_2  <= ack_queue_1;
+  end
+
+  // Keep the acknowledged queues for the pick mask
+  // A queue is read only with its own acknowledge bit.
+  logic ack_clk_1;
+  logic ack_clk_2;
+
+  clock_gate u_ack_gate_1 (
+    .clk         (clk),
+    .enable      (retire_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk_1)
+  );
+
+  clock_gate u_ack_gate_2 (
+    .clk         (clk),
+    .enable      (ack_1),
+    .test_enable (scan_en),
+    .gated_clk   (ack_clk_2)
+  );
+
+  always_ff @(posedge ack_clk_1) begin
+    ack_queue_1 <= retire_queue;
+  end
+
+  always_ff @(posedge ack_clk_2) begin
+    ack_queue_2 <= ack_queue_1;
   end
 
   always_ff @(posedge clk) begin
@@ -338,10 +393,36 @@ module retire (
   end
 
   always_ff @(posedge clk) begin
-    stage1_direct  <= ~retire_ack;
-    stage1_record  <= held_record;
-    stage2_direct  <= stage1_direct;
-    stage2_record  <= stage1_record;
+    stage1_direct <= ~retire_ack;
+    stage2_direct <= stage1_direct;
+  end
+
+  // Stage the records of direct commits
+  // A record is read only when it was committed directly, which needs
+  // held_first in the cycle it is taken.
+  logic stage1_clk;
+  logic stage2_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (held_first),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_record <= held_record;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_record <= stage1_record;
   end
 
   // Queue the used records
@@ -386,13 +467,36 @@ module retire (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the output register only while records move
+  // With both valid bits low and the FIFO empty, the output register already
+  // holds the FIFO head, so the idle port keeps its value with the gate shut.
+  logic used_clk;
+  logic skid_clk;
+
+  clock_gate u_used_gate (
+    .clk         (clk),
+    .enable      (used_valid | skid_valid | ~used_empty | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (used_clk)
+  );
+
+  always_ff @(posedge used_clk) begin
     if (out_free) begin
       used_data <= skid_valid ? skid_data : used_head;
     end
-    if (used_pop && !out_free) begin
-      skid_data <= used_head;
-    end
+  end
+
+  // Load the skid register on every pop
+  // It is read only while its valid bit is set.
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (used_pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= used_head;
   end
 
 endmodule

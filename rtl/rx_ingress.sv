@@ -203,8 +203,11 @@ module rx_ingress #(
   assign ring_slot = {line_slot, expect_first ? 1'b0 : beat_index[0]};
 
   // Select the ring line of the next beat from registers alone
-  // A ring gate's clock arrives well ahead of its registers, so its enable takes rx_axis_tvalid
-  // through one AND. ring_select[i] equals rx_axis_tready & (ring_slot == i) in every cycle.
+  // A ring gate's clock arrives well ahead of its registers, so its enable is the registered
+  // select alone and rx_axis_tvalid reaches the line through hold multiplexers. With the AND of
+  // rx_axis_tvalid in the enable, the gate missed setup by 43 to 79 ps once the block's other
+  // registers were gated (r32b to r32d). ring_select[i] equals rx_axis_tready & (ring_slot == i)
+  // in every cycle.
   logic [3:0] ring_select;
   logic       ready_next;
   logic       expect_first_next;
@@ -229,14 +232,11 @@ module rx_ingress #(
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_ring
-    logic ring_en;
     logic ring_clk;
-
-    assign ring_en = rx_axis_tvalid & ring_select[i];
 
     clock_gate u_ring_gate (
       .clk         (clk),
-      .enable      (ring_en),
+      .enable      (ring_select[i]),
       .test_enable (scan_en),
       .gated_clk   (ring_clk)
     );
@@ -244,7 +244,9 @@ module rx_ingress #(
     logic [255:0] beat;
 
     always_ff @(posedge ring_clk) begin
-      beat <= rx_axis_tdata;
+      if (rx_axis_tvalid) begin
+        beat <= rx_axis_tdata;
+      end
     end
 
     assign ring[i] = beat;
@@ -313,10 +315,17 @@ module rx_ingress #(
     .count      (fifo_count)
   );
 
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      cur_block <= alloc_block;
-    end
+  logic alloc_clk;
+
+  clock_gate u_alloc_gate (
+    .clk         (clk),
+    .enable      (alloc),
+    .test_enable (scan_en),
+    .gated_clk   (alloc_clk)
+  );
+
+  always_ff @(posedge alloc_clk) begin
+    cur_block <= alloc_block;
   end
 
   // Link the blocks of a packet
@@ -452,14 +461,23 @@ module rx_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    first_ctx_q <= beat_ctx;
     if (pop_q) begin
       staging_ctx <= pop_ctx;
     end
   end
 
+  // Gate the staged flags on their two events
+  logic staged_clk;
+
+  clock_gate u_staged_gate (
+    .clk         (clk),
+    .enable      (first_q | pop_end_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staged_clk)
+  );
+
   for (genvar c = 0; c < NUM_CONTEXTS; c++) begin : g_staged
-    always_ff @(posedge clk) begin
+    always_ff @(posedge staged_clk) begin
       if (!rst_n) begin
         staged_ctx[c] <= 1'b0;
       end else if (first_q && first_ctx_q[CTX_BITS-1:0] == CTX_BITS'(c)) begin
@@ -509,21 +527,31 @@ module rx_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_first) begin
-      bind_ctx          <= beat_ctx;
-      bind_queue        <= first_queue;
-      bind_slot         <= hot_bind_slot;
-      bind_pkt_len      <= len_e1;
-      bind_blocks       <= blocks_e1;
-      bind_first_block  <= alloc_block;
-      return_blocks     <= blocks_e1;
-      nobuf_queue       <= first_queue;
-      release_ctx       <= beat_ctx;
-      nobuf_tag         <= beat_tag;
-      nobuf_first_block <= alloc_block;
-      nobuf_blocks      <= blocks_e1;
-    end
+  // Load the E2 fields on a first beat
+  // first_ctx_q is read only while first_q is set, a cycle after this load.
+  logic bind_clk;
+
+  clock_gate u_bind_gate (
+    .clk         (clk),
+    .enable      (beat_valid & beat_first),
+    .test_enable (scan_en),
+    .gated_clk   (bind_clk)
+  );
+
+  always_ff @(posedge bind_clk) begin
+    first_ctx_q       <= beat_ctx;
+    bind_ctx          <= beat_ctx;
+    bind_queue        <= first_queue;
+    bind_slot         <= hot_bind_slot;
+    bind_pkt_len      <= len_e1;
+    bind_blocks       <= blocks_e1;
+    bind_first_block  <= alloc_block;
+    return_blocks     <= blocks_e1;
+    nobuf_queue       <= first_queue;
+    release_ctx       <= beat_ctx;
+    nobuf_tag         <= beat_tag;
+    nobuf_first_block <= alloc_block;
+    nobuf_blocks      <= blocks_e1;
   end
 
 endmodule

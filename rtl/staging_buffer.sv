@@ -3,6 +3,7 @@
 module staging_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         write_half,
   input  logic         wr_valid,
   input  logic [8:0]   wr_line,
@@ -20,7 +21,6 @@ module staging_buffer (
 
   logic [1:0][3:0][127:0] channel_data;
   logic [3:0]             half_one_read;
-  logic [3:0][127:0]      mux_data;
   logic [STAGING_READ_LATENCY-1:0] read_pipe;
 
   // Alternate the write half
@@ -37,6 +37,9 @@ module staging_buffer (
     for (genvar slice = 0; slice < 4; slice++) begin : g_slice
       logic         write_hit;
       logic         read_hit;
+      logic         write_phase;
+      logic         wdata_clk;
+      logic         channel_clk;
       logic         enable_q;
       logic         write_q;
       logic         read_q;
@@ -67,9 +70,23 @@ module staging_buffer (
         if (write_hit || read_hit) begin
           addr_q <= write_hit ? wr_line[8:1] : rd_line[8:1];
         end
-        if (write_hit) begin
-          wdata_q <= wr_data[128*slice +: 128];
-        end
+      end
+
+      // Load write data in the half's write cycles
+      // write_hit comes too late for a gate enable, so the gate opens on every
+      // cycle that write_half gives this half. A write only lands in those
+      // cycles, and the macro takes wdata_q only with write_q.
+      assign write_phase = write_half == 1'(half);
+
+      clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (write_phase),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+      );
+
+      always_ff @(posedge wdata_clk) begin
+        wdata_q <= wr_data[128*slice +: 128];
       end
 
       sram_256x128 u_sram (
@@ -82,10 +99,15 @@ module staging_buffer (
       );
 
       // Capture read data in the channel
-      always_ff @(posedge clk) begin
-        if (read_q) begin
-          channel_q <= macro_rdata;
-        end
+      clock_gate u_channel_gate (
+        .clk         (clk),
+        .enable      (read_q),
+        .test_enable (scan_en),
+        .gated_clk   (channel_clk)
+      );
+
+      always_ff @(posedge channel_clk) begin
+        channel_q <= macro_rdata;
       end
 
       assign channel_data[half][slice] = channel_q;
@@ -97,18 +119,43 @@ module staging_buffer (
   end
 
   // Select the half in each pair
+  // The mux and output stages load only for a line in flight, because the
+  // DMA engine takes rd_data only with rd_data_valid.
   for (genvar slice = 0; slice < 4; slice++) begin : g_select
-    logic select_q;
+    logic         select_q;
+    logic         mux_clk;
+    logic         out_clk;
+    logic [127:0] mux_data;
+    logic [127:0] out_data;
 
     always_ff @(posedge clk) begin
       select_q <= half_one_read[slice];
-      mux_data[slice] <= select_q ? channel_data[1][slice] : channel_data[0][slice];
     end
-  end
 
-  // Carry the line out of the staging row
-  always_ff @(posedge clk) begin
-    rd_data <= mux_data;
+    clock_gate u_mux_gate (
+      .clk         (clk),
+      .enable      (read_pipe[STAGING_READ_LATENCY-3]),
+      .test_enable (scan_en),
+      .gated_clk   (mux_clk)
+    );
+
+    always_ff @(posedge mux_clk) begin
+      mux_data <= select_q ? channel_data[1][slice] : channel_data[0][slice];
+    end
+
+    // Carry the line out of the staging row
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (read_pipe[STAGING_READ_LATENCY-2]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      out_data <= mux_data;
+    end
+
+    assign rd_data[128*slice +: 128] = out_data;
   end
 
   // Track read data validity

@@ -145,12 +145,32 @@ module translation_unit #(
     end
   end
 
+  // Load the key and the address every cycle
+  // They reach end_addr through the IOTLB and the region table, and the DMA
+  // engine registers end_addr while no end is shown, so gating them would
+  // change dma_awaddr in idle cycles.
   always_ff @(posedge clk) begin
     s3_new         <= bind_valid;
-    s3_ctx         <= bind_valid ? bind_ctx : cand_ctx;
     s3_device      <= bind_valid ? bind_device : cand_device;
     s3_page        <= bind_valid ? bind_record[63:12] : cand_page;
     s3_offset      <= bind_valid ? bind_record[11:0] : {cand_offset, 5'b0};
+  end
+
+  // Gate the rest on a new lookup or a waiting replay
+  logic enter_any;
+  logic s3_clk;
+
+  assign enter_any = bind_valid || cand_valid;
+
+  clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (enter_any),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_ctx         <= bind_valid ? bind_ctx : cand_ctx;
     s3_queue       <= enter_queue;
     s3_blocks      <= bind_valid ? bind_blocks : cand_blocks;
     s3_buf_len     <= bind_record[95:64];
@@ -168,8 +188,16 @@ module translation_unit #(
   logic [5:0]  field_device;
   logic [51:0] field_page;
   logic [6:0]  field_offset;
+  logic        field_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (bind_valid),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     field_queue       <= bind_queue;
     field_slot        <= bind_slot;
     field_buf_id      <= bind_record[111:96];
@@ -265,10 +293,22 @@ module translation_unit #(
   end
 
   always_ff @(posedge clk) begin
-    s4_ctx          <= s3_ctx;
     s4_device       <= s3_device;
     s4_page         <= s3_page;
     s4_offset       <= s3_offset[11:5];
+  end
+
+  logic s4_clk;
+
+  clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
+    s4_ctx          <= s3_ctx;
     s4_queue        <= s3_queue;
     s4_blocks       <= s3_blocks;
     s4_check_reason <= !s3_new ? 4'd0 : misaligned ? 4'd1 : page_crossing ? 4'd2 : too_long ? 4'd3 : 4'd0;
@@ -294,10 +334,22 @@ module translation_unit #(
   end
 
   always_ff @(posedge clk) begin
-    s5_ctx          <= s4_ctx;
     s5_device       <= s4_device;
     s5_page         <= s4_page;
     s5_offset       <= s4_offset;
+  end
+
+  logic s5_clk;
+
+  clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
+    s5_ctx          <= s4_ctx;
     s5_queue        <= s4_queue;
     s5_blocks       <= s4_blocks;
     s5_check_reason <= s4_check_reason;
@@ -332,16 +384,28 @@ module translation_unit #(
   end
 
   always_ff @(posedge clk) begin
+    s6_offset      <= s5_offset;
+    s6_gpa_page    <= '{gpa_page, gpa_page, gpa_page, gpa_page};
+  end
+
+  logic s6_clk;
+
+  clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
     s6_ctx         <= s5_ctx;
     s6_device      <= s5_device;
     s6_page        <= s5_page;
-    s6_offset      <= s5_offset;
     s6_queue       <= s5_queue;
     s6_blocks      <= s5_blocks;
     s6_hit         <= hit && (s5_check_reason == 4'd0);
     s6_check       <= s5_check_reason != 4'd0;
     s6_reason      <= decide_reason;
-    s6_gpa_page    <= '{gpa_page, gpa_page, gpa_page, gpa_page};
     s6_mark_replay <= replay_mark;
     s6_mark_fault  <= fault_mark;
   end
@@ -369,8 +433,20 @@ module translation_unit #(
   end
 
   always_ff @(posedge clk) begin
-    s7_ctx    <= s6_ctx;
     s7_offset <= s6_offset;
+  end
+
+  logic s7_clk;
+
+  clock_gate u_s7_gate (
+    .clk         (clk),
+    .enable      (s6_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s7_clk)
+  );
+
+  always_ff @(posedge s7_clk) begin
+    s7_ctx    <= s6_ctx;
     s7_hit    <= s6_hit;
     s7_reason <= fault_drop ? 4'd7 : s6_reason;
   end
@@ -389,6 +465,7 @@ module translation_unit #(
   logic        host_valid;
   logic [5:0]  host_ctx;
   logic [39:0] host_page_copy;
+  logic        host_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -398,7 +475,14 @@ module translation_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (s7_valid),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk) begin
     host_ctx       <= s7_ctx;
     host_page_copy <= host_page;
   end
@@ -447,7 +531,9 @@ module translation_unit #(
     .rd_blocks         (rd_blocks),
     .rd_first_block    (rd_first_block),
     .rd_host_addr      (rd_host_addr),
+    .enter_valid       (enter_any),
     .enter_queue       (enter_queue),
+    .lookup_valid      (s3_valid),
     .lookup_device     (s3_device),
     .lookup_page       (s3_page),
     .merge_group       (merge_group),
@@ -459,6 +545,7 @@ module translation_unit #(
     .resolve_now       (resolve_now),
     .fault_now         (fault_now),
     .reset_now         (reset_now),
+    .select_valid      (s5_valid),
     .select_ctx        (s5_ctx),
     .park_valid        (final_park),
     .park_request      (final_request),
@@ -480,8 +567,10 @@ module translation_unit #(
   iotlb u_iotlb (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .new_enable     (bind_valid),
     .new_set        (new_set),
+    .replay_valid   (cand_valid),
     .replay_enable  (cand_take),
     .replay_set     (cand_set),
     .key_device     (s5_device),
@@ -503,6 +592,7 @@ module translation_unit #(
   region_table u_region_table (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .lookup_enable   (s3_valid),
     .lookup_device   (s3_device),
     .gpa_page        (s6_gpa_page),
@@ -521,6 +611,7 @@ module translation_unit #(
   ) u_miss_handler (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_opcode        (cmd_opcode),
@@ -570,6 +661,7 @@ module translation_unit #(
     .decide_park       (decide_park),
     .decide_request    (decide_request),
     .decide_reason     (decide_reason),
+    .held_enable       (s3_valid || s6_valid || emit_valid),
     .hold_valid        (final_park || replay_drop),
     .hold_blocks       (s6_blocks),
     .park_valid        (final_park),

@@ -125,6 +125,7 @@ module virtio_rx #(
     .ctrl_clk        (ctrl_clk),
     .rst_n           (clk_rst_n),
     .ctrl_rst_n      (ctrl_rst_sync_n),
+    .scan_en         (scan_en),
     .csr_awvalid     (csr_awvalid),
     .csr_awready     (csr_awready),
     .csr_awaddr      (csr_awaddr),
@@ -177,6 +178,7 @@ module virtio_rx #(
   staging_buffer u_staging_buffer (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .write_half    (write_half),
     .wr_valid      (wr_valid),
     .wr_line       (wr_line),
@@ -639,6 +641,7 @@ module virtio_rx #(
   register_router u_register_router (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en),
     .reg_req_valid     (reg_req_valid),
     .reg_req_write     (reg_req_write),
     .reg_req_addr      (reg_req_addr),
