@@ -745,7 +745,7 @@ Sizing parameter
 
 ``NUM_CONTEXTS`` sets the number of packet contexts, which are kept in flops because
 three units read them every cycle.
-The accepted range is 16 to 56, and the block is built with 32.
+The accepted range is 16 to 56, and the block is built with 28.
 
 The first synthesis of the complete RTL, at 48, gave 146,808 cells (*r01: trial synthesis
 at full size*).
@@ -777,17 +777,17 @@ engine needs 28.
 The workload mixes longer packets, which need fewer contexts per beat, so it already passes
 at 24.
 
-28 is the smallest setting that holds both figures, and 32 leaves four contexts spare.
-The block stays at 32 for this release because its layout and sign-off are closed at that
-size.
-Moving to 28 would save 2,018 synthesized cells (2.1%) and is left for after the release.
+28 is the smallest setting that holds both figures, and the block is built with it from
+release 1.2 on.
+Releases 1.0 and 1.1 were built with 32, which leaves four contexts spare and costs 2,018
+synthesized cells (2.1%).
 
 =================  ======================================================================
 value              reason
 =================  ======================================================================
 16 to 56           accepted range
-28                 smallest size that moves one beat per cycle at 64 bytes with 16 parked
-32                 built with four contexts spare, closed in layout and sign-off
+28                 smallest size that moves one beat per cycle at 64 bytes with 16 parked, built
+32                 releases 1.0 and 1.1, four contexts spare
 =================  ======================================================================
 
 Planned size
