@@ -624,9 +624,13 @@ in front of the clock pin of any such gate while they help the worse of its enab
 registers.
 Registers on a port stay within 25 ps of their clock's mean arrival.
 The write data channel has two output slots that beats enter and leave in turn.
-A slot loads only when it is empty, which registers alone decide, so its registers sit behind
-clock gates whose enables come from registers, and ``dma_wready`` reaches only the slots'
-valid bits, the read pointer and its 18 copies, and the block and context free registers.
+A slot loads only when it is empty, which registers alone decide.
+From release 1.2 each slot's registers sit behind a clock gate enabled by a register
+(``loading``) that holds the slot's load condition, computed a cycle ahead from the next
+cycle's line count and slot state; releases 1.0 and 1.1 loaded them through hold
+multiplexers.
+``dma_wready`` reaches only the slots' valid bits and load registers, the read pointer and
+its 18 copies, and the block and context free registers.
 Each 16-bit group of data or strobe pins takes its slot through one multiplexer whose select
 is that group's copy of the read pointer.
 The earlier single output register with a skid register made ``dma_wready`` hold all
@@ -639,6 +643,69 @@ of their capture and launch slack, up to 25 ps after the mean, and timing is rep
 Clock nets are held to 90 ps transition, and data nets to 150 ps in A0 and 110 ps
 in B0.
 Hold uncertainty is 5 ps in A0 and 10 ps in B0, at SS and FF.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group that holds data is clocked through a ``clock_gate`` enabled by the
+group's load condition, with ``scan_en`` as test enable, so a register is clocked only in a
+cycle in which it may take a new value.
+Release 1.1 clocked 13,471 registers in every cycle of the workload (26.0 mW of its 52.7 mW
+of standard-cell power), and release 1.2 gates most of them with the groups below.
+An enable must come from a register, or from registers through two or three simple gates,
+because a gate's clock pin is clocked ahead of its registers by the branch below it.
+Where the exact load condition is late (a comparator, a macro read or a port deep in the
+logic), the gate opens on an earlier, wider condition and the group keeps its hold
+multiplexers, which keeps the function exact.
+Pipeline data that is read only under its stage's valid bit loads on the valid bit of the
+stage it captures from.
+Registers with a synchronous reset have ``~rst_n`` in the enable.
+A gate drives at most a few tens of registers where its enable comes from a port, so that it
+stands among them with a short branch below it: each line of the ingress ring loads through
+eight gates of 32 registers, where one gate of 256 ran about 240 ps ahead of its registers and
+its enable missed setup by 43 to 79 ps (r32b to r32d).
+
+==================  =======================================  ==========================================  ==========
+unit                groups                                   enable, where it is made                    load rate
+==================  =======================================  ==========================================  ==========
+region table        macro write data (4 x 240), rows         decoded command (3 gates from the command   rare,
+                    (4 x 242), address                       register); a register set by each macro     every
+                                                             access (rows)                               lookup
+IOTLB               macro write data (4 x 90), entries       as the region table                         as above
+                    (4 x 91), address
+translation unit    E3 to E7 stage fields (about 390 bits)   valid bit of the stage before (register)    every
+                                                                                                         packet
+context array       keys, candidate, emit, select,           enter, lookup, pick and select valid bits   every
+                    group counts                             (registers); candidate and emit keep hold   lookup
+                                                             multiplexers
+miss handler        command queue entries (4 x 64),          push and pointer (2 gates); counters on     per
+                    request data, counters, register         their event's valid bit with hold           command
+                    access                                   multiplexers                                or event
+staging buffer      slice write data (8 x 128), channel      write half (register), read pipe bits       every
+                    (8 x 128), mux and output stages         (registers)                                 second
+                    (8 x 128)                                                                            cycle
+buffer store        pending record, retire data              grant (1 gate), registered acknowledge      per record
+queue state         done flags and first picks (16 x 80),    group event (3 to 4 gates), registered      per
+                    ready registers, enables, sweep data     change bit, configuration write, step       completion
+DMA engine          write data slots (2 x 305), meta         registered load (``loading``), read state   every beat
+                    entries, busy, sync, bind and copy       and valid bits (1 to 3 gates)
+                    fields, skid
+retire              record stages, used data, skid           valid bits of the stage before; held and    per
+                                                             next records keep hold multiplexers         completion
+ingress             ring lines (4 x 8 x 32), bind fields,    ``rx_axis_tvalid`` and a registered select  every beat
+                    staged contexts, allocation              (one AND); registers
+register router     counters, request and response data      event or request valid (registers)          per packet
+==================  =======================================  ==========================================  ==========
+
+The groups left on the free clock are named with their reason in each unit's source.
+They are registers that a port shows in every cycle, valid or not (``dma_awaddr`` and the
+translation fields that feed it from E3 to E7, ``used_data``'s hold, ``rd_ctx``), groups
+whose only load condition is late (the staging address copies, the buffer store's macro
+address, the queue state's read-port address copies), groups under 8 bits, valid and control
+bits, and the buffer store's record and check registers, which capture ``buf_data`` in most
+cycles and which a gate would clock apart from the port budget's reference register.
+The bench runs with the inside checks pass on the gated RTL, and equivalence of the netlist
+to the RTL is part of sign-off.
 
 Resets
 ------
