@@ -50,8 +50,45 @@ foreach net [$block getNets] {
 }
 puts "grt_post: $upsized clock drivers upsized"
 
-# Repair timing again where the stronger drivers moved clock edges
-if {$upsized > 0} {
+# Take out hold buffers that setup-critical paths no longer need
+# The repair after the tree puts hold buffers on placement estimates, before the tree stage moves port
+# registers' clocks, and no later step takes one out: on r32g five hold buffers (200 ps at SS) stood on
+# buf_data[27] to its record register, with +3.1 ps of setup and +53.7 ps of hold at FF. A hold buffer on a
+# path under the routed setup margin goes where the hold slack through it, less its own delay, still keeps
+# the hold margin and 2 ps, one buffer at a time, so that each decision sees the last.
+estimate_parasitics -global_routing
+set hold_keep [expr {$::env(HOLD_SLACK_MARGIN) + 2.0}]
+set trimmed 0
+set candidates {}
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 3000 -endpoint_path_count 1 \
+  -slack_max $::env(ROUTED_SETUP_MARGIN)] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set name [get_full_name [get_property $pin instance]]
+    if {[string match hold* $name] && $name ni $candidates} {
+      lappend candidates $name
+    }
+  }
+}
+foreach name $candidates {
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set output [get_pins $name/Y]
+  set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+  if {[get_property $output slack_min] - $delay < $hold_keep} {
+    continue
+  }
+  remove_buffers [list $name]
+  incr trimmed
+}
+puts "grt_post: $trimmed hold buffers taken out of setup-critical paths"
+
+# Repair timing again where hold buffers went or the stronger drivers moved clock edges
+if {$upsized > 0 || $trimmed > 0} {
   estimate_parasitics -global_routing
   repair_timing_helper
 }
