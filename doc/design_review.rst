@@ -8,6 +8,9 @@ Rows R1 to R10 are the first review, and rows S1 to S6 a second review of the sa
 plan before the RTL.
 Rows M1 to M7 are the traces that the two protocol models found when one rule was made
 naive, as listed in *Model counterexamples*.
+Rows G1 to G9 are a review of the clock gating of release 1.2 (plan, section Clock gating,
+and the RTL of commits ``338b7f7`` and ``6d8e46b``), made once by a reviewer who had no part in
+it, by reading the RTL, the plan and the bench, with lint and parse runs and no simulation.
 Every fix is part of the *virtio_rx interface* and the *virtio_rx design plan*.
 
 The last column says where each fix is checked.
@@ -141,6 +144,51 @@ each run.
      - high
      - The end of a control reset also replays the lookups between E4 and E6.
      - pipeline model only (no bench run aims at that cycle)
+   * - G1
+     - Each ingress ring gate takes ``rx_axis_tvalid`` through one AND, the only enable in the block fed by a port, and drives 32 registers, more than the 24 below which the tree stage may drive them straight from a late gate.
+     - medium
+     - None in the RTL: the gates of 32 stand among their registers (r32g). The enable's slack is measured in sign-off.
+     - *r32 to r34: clock gating*; sign-off slack of the record run
+   * - G2
+     - The eight lanes of a ring line, and the rows of ``region_table``, ``iotlb`` and ``queue_state.done_by_age``, write slices of one vector from blocks on different gated clocks, which Verilator's ``-Wall`` lint reports as MULTIDRIVEN.
+     - low
+     - None yet: synthesis and the parser read them as separate registers, and the bench builds without lint warnings. A variable for each lane would remove the warning.
+     - none (``verilator --lint-only -Wall`` is not run by any target)
+   * - G3
+     - The region table's and IOTLB's write data gates take their enable from ``command_word``, a ``ctrl_clk`` register, through a 4-bit compare and a decoder.
+     - medium
+     - None: it is the condition that selected the hold multiplexers before, timed as a synchronous crossing with the two clock trees balanced to 10 ps.
+     - sign-off slack and clocks of the record run; ``make clock-balance``
+   * - G4
+     - The plan listed ``used_data`` among the groups on the free clock, while ``retire`` gates it (its idle value equals the FIFO head, so the port is unchanged).
+     - documentation
+     - Plan corrected.
+     - none
+   * - G5
+     - The plan said every register is clocked only when it may load, gave 150 ps as the most a gate runs ahead, stated no exception to registered enables, and counted 305 registers in a write slot.
+     - documentation
+     - Plan corrected: wider conditions named, 240 ps for 256 registers, the ring and command-register exceptions, 304 registers.
+     - none
+   * - G6
+     - Several registers now keep an uninitialised value longer (``first_ctx_q``, stage contexts, ``head_entry``, rows before their first access). The bench is two-state and starts at zero.
+     - low
+     - None: by reading, none of them reaches a port that it did not reach before, and every enable of a group without reset comes from a reset register.
+     - ``make xprop`` (control outputs only); gatesim of the sign-off run (three random starts); no four-state bench run
+   * - G7
+     - Nothing compares the gated RTL with the RTL before gating cycle by cycle, and the bench samples ``dma_awaddr``, ``dma_wdata`` and ``used_data`` only at their handshakes, so idle-cycle port values rest on reading.
+     - medium
+     - Open. The region table and IOTLB change alone ran against the RTL before it in a lockstep copy of the 12 runs, sizing and the second stress seed with 0 port mismatches; the other units were not compared.
+     - none for the whole block
+   * - G8
+     - An enable stuck at 1 restores the old behaviour and survives in nearly every group. An enable stuck at 0 in the AW skid, the SYNC mask or the register-read groups is seen only by runs that stall AW with a burst waiting, owe SYNC responses or read those registers.
+     - medium
+     - Open: a check of enabled cycles against the plan's load rates would see the first kind.
+     - sign-off mutants of the record run; ``test=sync``, ``test=control``
+   * - G9
+     - The rows and IOTLB entries load one cycle after each macro access, which is exact only while the macro's output holds when ``ce_in`` is low.
+     - low
+     - None: the project's macro models in ``sim/``, which the sign-off configuration names for its simulations, update the output only in a cycle with ``ce_in`` high. The macro's own views were not read for this.
+     - bench and sign-off gatesim with the models in ``sim/``
 
 Known misses
 ------------

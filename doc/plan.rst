@@ -617,7 +617,8 @@ routing had moved the slow corner's difference by 8 to 13 ps (*r31: clock balanc
 for detailed routing*).
 Clock gates are ``clock_gate`` wrappers over ICG cells, with ``scan_en`` as test enable.
 The tree builder clocks a gate from a leaf and buffers its branch, so a gate's clock pin
-runs up to 150 ps ahead of its registers.
+runs ahead of its registers, by up to 150 ps for a few tens of registers and about 240 ps for
+256 (r32c).
 Where a gate's enable then misses setup, a small gate (24 registers or fewer, standing
 within a box of 20 um half perimeter) drives its registers straight, and delay buffers go
 in front of the clock pin of any such gate while they help the worse of its enable and its
@@ -649,11 +650,15 @@ Clock gating
 
 Every register group that holds data is clocked through a ``clock_gate`` enabled by the
 group's load condition, with ``scan_en`` as test enable, so a register is clocked only in a
-cycle in which it may take a new value.
+cycle in which its group may load, or on the earlier, wider condition that the table gives for
+some groups (the staging write data on every write-half cycle, for example).
 Release 1.1 clocked 13,471 registers in every cycle of the workload (26.0 mW of its 52.7 mW
 of standard-cell power), and release 1.2 gates most of them with the groups below.
 An enable must come from a register, or from registers through two or three simple gates,
 because a gate's clock pin is clocked ahead of its registers by the branch below it.
+The ring gates of the ingress are the one exception, with ``rx_axis_tvalid`` through one AND,
+and the region table's and IOTLB's write data gates take their enable from the command
+register, which ``ctrl_clk`` clocks.
 Where the exact load condition is late (a comparator, a macro read or a port deep in the
 logic), the gate opens on an earlier, wider condition and the group keeps its hold
 multiplexers, which keeps the function exact.
@@ -687,7 +692,7 @@ staging buffer      slice write data (8 x 128), channel      write half (registe
 buffer store        pending record, retire data              grant (1 gate), registered acknowledge      per record
 queue state         done flags and first picks (16 x 80),    group event (3 to 4 gates), registered      per
                     ready registers, enables, sweep data     change bit, configuration write, step       completion
-DMA engine          write data slots (2 x 305), meta         registered load (``loading``), read state   every beat
+DMA engine          write data slots (2 x 304), meta         registered load (``loading``), read state   every beat
                     entries, busy, sync, bind and copy       and valid bits (1 to 3 gates)
                     fields, skid
 retire              record stages, used data, skid           valid bits of the stage before; held and    per
@@ -699,13 +704,15 @@ register router     counters, request and response data      event or request va
 
 The groups left on the free clock are named with their reason in each unit's source.
 They are registers that a port shows in every cycle, valid or not (``dma_awaddr`` and the
-translation fields that feed it from E3 to E7, ``used_data``'s hold, ``rd_ctx``), groups
+translation fields that feed it from E3 to E7, ``rd_ctx``), groups
 whose only load condition is late (the staging address copies, the buffer store's macro
 address, the queue state's read-port address copies), groups under 8 bits, valid and control
 bits, and the buffer store's record and check registers, which capture ``buf_data`` in most
 cycles and which a gate would clock apart from the port budget's reference register.
-The bench runs with the inside checks pass on the gated RTL, and equivalence of the netlist
-to the RTL is part of sign-off.
+The bench runs with the inside checks pass on the gated RTL, and sign-off proves the netlist
+equal to the gated RTL.
+No check compares the gated RTL with the RTL before gating cycle by cycle, and the bench
+samples the data ports at their handshakes, so a port value in an idle cycle rests on reading.
 
 Resets
 ------
