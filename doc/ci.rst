@@ -20,6 +20,7 @@ Step                   What passes
 ``route``              floorplan, placement, scan stitching, clock tree, global and detailed
                        routing, with the routed database written as DEF and as a netlist
 ``check-floorplan``    the placed design held to the floorplan and scan targets
+``check-outline``      the routed DEF's die area, rows and every pin equal to release 1.1's
 ``early``              the sign-off command's early run on the placed DEF
 ``flow-gate``          the routed design's report held to the bars below, less the pending rows
 ``equiv``              the routed netlist proved equal to the RTL
@@ -27,10 +28,11 @@ Step                   What passes
 
 ``make signoff`` builds the block to GDS and its hand-off views, runs the whole sign-off command
 into ``build/signoff/virtio_rx`` with ``--record``, proves the final netlist equal to the RTL and
-runs the project's own checks (``check-floorplan``, ``slvt``, ``scan-shift``, ``xprop``,
+runs the project's own checks (``check-floorplan``, ``check-outline``, ``slvt``, ``scan-shift``, ``xprop``,
 ``b0-impact``, ``clock-balance`` and ``check-views``). It then builds revision B0 by its ECO
 (``make b0``) and B0's views, proves B0's netlist equal to A0's (``make b0-equiv``), holds the ECO
-to its budget (``make b0-budget``), reads B0's views back (``make check-views-b0``) and runs the
+to its budget (``make b0-budget``), reads B0's views back (``make check-views-b0``), holds B0's
+outline and pins to release 1.1's (``make check-outline``) and runs the
 sign-off command on ``signoff/virtio_rx_b0.toml`` into ``build/signoff/virtio_rx_b0``, also with
 ``--record``, since the record check of a later run wants a row of B0's figures. The two
 sign-off runs go one after the other, on twelve threads each (15 to 22 GB each at six). It runs

@@ -148,7 +148,7 @@ each run.
      - Each ingress ring gate takes ``rx_axis_tvalid`` through one AND, the only enable in the block fed by a port, and drives 32 registers, more than the 24 below which the tree stage may drive them straight from a late gate.
      - medium
      - None in the RTL: the gates of 32 stand among their registers (r32g). The enable's slack is measured in sign-off.
-     - *r32 to r34: clock gating*; sign-off slack of the record run
+     - *r32 to r35: context count and clock gating*; sign-off slack of the record run
    * - G2
      - The eight lanes of a ring line, and the rows of ``region_table``, ``iotlb`` and ``queue_state.done_by_age``, write slices of one vector from blocks on different gated clocks, which Verilator's ``-Wall`` lint reports as MULTIDRIVEN.
      - low

@@ -12,13 +12,13 @@ here is in the *virtio_rx design plan*.
 
 The views of release 1.1 come from the layout of run r31, which the clean ``make signoff`` of
 commit ``61751ce`` built; the run is recorded in ``runs/r31_clock_balance_and_guides.rst``.
-The release ``make signoff`` of commit ``5dba1c9`` (tag ``v1.1``, recorded in
+The release ``make signoff`` of commit ``5dba1c9`` (release 1.1, handed over as commit ``8ea47a3``, recorded in
 ``runs/release_1_1.rst``) rebuilt that layout: its final DEF and netlist of A0 and of B0, and the
 LEF, Liberty, SPEF, SDC and netlist views of both revisions, are byte for byte those of r31, and
 its GDS files differ from r31's only in the dates of their library and structure records.
 A table or sentence that names release 1.1 (the layout of r31) gives figures measured on r31's
 build.
-Release 1.0 is the layout of run r28 (tag ``v1.0``), which the release ``make signoff`` of commit
+Release 1.0 is the layout of run r28, which the release ``make signoff`` of commit
 ``7bcd774`` and the clean ``make signoff`` of commit ``2e86eda`` built; it is recorded in
 ``runs/release_1_0.rst``, and the notes name it where they give its history.
 The other figures come from run r22, the layout of the RTL of commit ``7ddf93f`` with the flow of

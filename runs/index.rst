@@ -332,6 +332,86 @@ A run that decided something has a record in this folder.
      - 0
      - 21,184
      - :doc:`r31_clock_balance_and_guides`
+   * - r32a
+     - NUM_CONTEXTS 28 (commit ea69433)
+     - final GDS, power check
+     - +11.3
+     - 0
+     - +12.8
+     - 0 in the guides
+     - 0
+     - 20,462
+     - :doc:`r32_r35_clock_gating`
+   * - r32b
+     - clock gating in all units but the translation unit
+     - detailed route
+     - -43.2
+     - not read
+     - +10.1
+     - 0 in the guides
+     - 0
+     - not read
+     - :doc:`r32_r35_clock_gating`
+   * - r32c
+     - all units gated; record, check and stream-port gates of the ingress out again
+     - detailed route
+     - -73.2
+     - not read
+     - +12.4
+     - 0 in the guides
+     - 0
+     - not read
+     - :doc:`r32_r35_clock_gating`
+   * - r32d
+     - as r32c, hold repaired only after global route
+     - final GDS, power check
+     - -79.4
+     - -5.7
+     - +10.8
+     - 0 in the guides
+     - 0
+     - 20,244
+     - :doc:`r32_r35_clock_gating`
+   * - r32e
+     - ring gates on their registered select, rx_axis_tvalid on hold multiplexers
+     - detailed route
+     - +18.8
+     - 0
+     - +10.0
+     - 0 in the guides
+     - 0
+     - 21,189
+     - :doc:`r32_r35_clock_gating`
+   * - r32f
+     - as r32e, hold repaired only after global route
+     - detailed route
+     - +11.0
+     - 0
+     - +10.3
+     - 0 in the guides
+     - 0
+     - 21,570
+     - :doc:`r32_r35_clock_gating`
+   * - r32g
+     - ring lines in gates of 32 registers (commit 6d8e46b)
+     - detailed route
+     - +3.1
+     - 0
+     - +13.0
+     - 0 in the guides
+     - 0
+     - 20,159
+     - :doc:`r32_r35_clock_gating`
+   * - r32h
+     - as r32g; surplus hold buffers out after global route (commit 53b3444)
+     - detailed route
+     - +12.6
+     - 0
+     - +14.0
+     - 0 in the guides
+     - 0
+     - 20,149
+     - :doc:`r32_r35_clock_gating`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are
@@ -340,3 +420,5 @@ The clean ``make signoff`` of commit ``2e86eda``, whose layout equals r28's, is 
 :doc:`clean_signoff`, and the release runs of commit ``7bcd774`` on the same layout, with the
 r29 trial, in :doc:`release_1_0`.
 The release runs of commit ``5dba1c9`` on r31's layout are recorded in :doc:`release_1_1`.
+The replays that measured apart the setup margin lost between releases 1.0 and 1.1 are recorded
+in :doc:`r32_margin_replays`.

@@ -66,7 +66,7 @@ What goes into release 1.2
 The cause lies in the ring gates' structure, not in a flow setting: the enable of a gate that
 runs far ahead of its 256 registers.
 Release 1.2 splits each ring line's gate into gates of 32 registers standing among them
-(*r32 to r33: clock gating*), and keeps the guides, the extraction read back and the clock
+(*r32 to r35: context count and clock gating*), and keeps the guides, the extraction read back and the clock
 balance.
 
 Not run

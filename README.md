@@ -25,9 +25,9 @@ SIGNOFF PASS, 30 checks passed (lock, frozen and record among them) and 4 not ap
 [runs/release_b0_excerpt.txt](runs/release_b0_excerpt.txt)). Its layout is that of run r31,
 which the clean `make signoff` of commit `61751ce` built and recorded in
 [runs/signoff.csv](runs/signoff.csv) ([runs/r31_clock_balance_and_guides.rst](runs/r31_clock_balance_and_guides.rst)).
-The release is tagged `v1.1`. The commits from `5dba1c9` to the tag change documents and
+Release 1.1 was handed over as commit `8ea47a3`. The commits from `5dba1c9` to it change documents and
 records, and add one item to the CI flow gate (`routing:guide_overflow`, with its test case);
-none is an input of a flow stage or of a sign-off run. Release 1.0 (tag `v1.0`,
+none is an input of a flow stage or of a sign-off run. Release 1.0 (commit `7bcd774`,
 [runs/release_1_0.rst](runs/release_1_0.rst)) is the previous hand-off.
 
 Against release 1.0, release 1.1:
@@ -50,7 +50,7 @@ virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results
 
-The table gives release 1.1 (tag `v1.1`, the layout of r31); release 1.0's figures are in
+The table gives release 1.1 (commit `8ea47a3`, the layout of r31); release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | target | specification | A0 | B0 | source |
@@ -123,7 +123,7 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   round), while OpenROAD's route that detailed routing follows has none and detailed routing
   ends clean ([tools/README.rst](tools/README.rst)). The repair's incremental routes take that
   count as their congestion.
-- Release 1.0 (tag `v1.0`) keeps its difference from the specification at a miss that decides
+- Release 1.0 (commit `7bcd774`) keeps its difference from the specification at a miss that decides
   two cycles after a replay's pick with the staging budget full (it parks where the
   specification drops with reason 6), and its slow Liberty views ask 5.4 ps more hold at
   `rx_axis_tvalid` than its block gives (tolerance 5 ps, pessimistic); release 1.1 has neither
