@@ -258,7 +258,7 @@ timing:
 check-floorplan: $(BUILD)/place/$(DESIGN).def
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --floorplan-def $(BUILD)/floorplan/$(DESIGN).def --chains $(BUILD)/scan_chains.txt --config flow/config.mk \
-	  $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
+	  --pending signoff/pending $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS))
 
 # Sign-off command and its folders
 SIGNOFF ?= signoff

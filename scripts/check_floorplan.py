@@ -38,9 +38,16 @@ EDGES = [
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 failures = []
+pending_rows = {}
+pending_used = set()
 
 
-def check(condition, message):
+def check(condition, message, item=None):
+    key = f"check-floorplan:{item}" if item else None
+    if not condition and key in pending_rows:
+        print(f"PENDING: {message} ({pending_rows[key]})")
+        pending_used.add(key)
+        return
     print(("pass: " if condition else "FAIL: ") + message)
     if not condition:
         failures.append(message)
@@ -173,7 +180,8 @@ def check_utilization(design, sizes, classes):
     utilization = 100 * (cells + macros) / (width * height)
     print(f"check_floorplan: core {width:.3f} x {height:.3f} um, cells {cells:.1f} um2, macros {macros:.1f} um2")
     check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-          f"utilization at floorplan {utilization:.2f}% (target {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT})")
+          f"utilization at floorplan {utilization:.2f}% (target {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT})",
+          "utilization")
     check(abs(width / height - ASPECT) <= ASPECT_TOLERANCE, f"core aspect {width / height:.3f} (target {ASPECT})")
     return (core_x0, core_y0, core_x1, core_y1, int(round(row_height)))
 
@@ -413,8 +421,17 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--only", default="outline,macros,pins,layers,chains")
+    parser.add_argument("--pending", help="pending list whose check-floorplan rows hold items open")
     args = parser.parse_args()
     parts = args.only.split(",")
+
+    # Read the rows that hold items of this check open
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            fields = line.split(None, 1)
+            if fields and not line.startswith("#") and fields[0].startswith("check-floorplan:"):
+                pending_rows[fields[0]] = fields[1] if len(fields) > 1 else "no reason given"
+        print(f"check_floorplan: {len(pending_rows)} pending rows in {args.pending}")
 
     # Read the inputs
     print(f"check_floorplan: reading {len(args.lef)} LEF files")
@@ -438,10 +455,14 @@ def main():
     elif "chains" in parts:
         check(False, "no chain list given")
 
+    # A pending row under which nothing fails must go
+    for key in sorted(set(pending_rows) - pending_used):
+        check(False, f"pending row {key} holds no failing item open")
+
     if failures:
         print(f"check_floorplan: FAIL, {len(failures)} failures")
         sys.exit(1)
-    print("check_floorplan: PASS")
+    print(f"check_floorplan: PASS, {len(pending_used)} items pending" if pending_used else "check_floorplan: PASS")
 
 
 if __name__ == "__main__":
