@@ -130,9 +130,15 @@ module iotlb (
       .gated_clk   (entry_clk)
     );
 
+    // Each way keeps its entry in registers of its own, which the entry array
+    // then reads, so that no array is written under several gated clocks.
+    logic [ENTRY_BITS-1:0] stored;
+
     always_ff @(posedge entry_clk) begin
-      entry[w] <= macro_rdata[ENTRY_BITS-1:0];
+      stored <= macro_rdata[ENTRY_BITS-1:0];
     end
+
+    assign entry[w] = stored;
 
     // Compare the tag
     assign way_hit[w] = entry[w][0] && (entry[w][6:1] == key_device) && (entry[w][50:7] == key_tag);

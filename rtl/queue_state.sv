@@ -519,13 +519,19 @@ module queue_state (
     assign done_seen   = done_by_age[q] | done_hit;
     assign done_next   = is_commit[q] ? {done_hit[0], done_seen[3:1]} : done_seen;
 
+    // Each queue keeps its flags in registers of its own, which the flag array
+    // then reads, so that no array is written under several gated clocks.
+    logic [3:0] done_stored;
+
     always_ff @(posedge group_clk[q / 16]) begin
       if (!rst_n) begin
-        done_by_age[q] <= '0;
+        done_stored <= '0;
       end else begin
-        done_by_age[q] <= done_next;
+        done_stored <= done_next;
       end
     end
+
+    assign done_by_age[q] = done_stored;
 
     assign ready[q] = done_by_age[q][0];
 

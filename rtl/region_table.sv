@@ -76,6 +76,8 @@ module region_table (
     logic         read_late;
     logic         data_clk;
     logic         row_clk;
+    logic [REGION_BITS-1:0] row_low;
+    logic [REGION_BITS-1:0] row_high;
 
     assign writes_here   = write_late && write_late_mask[p];
     assign write_done[p] = macro_write;
@@ -128,6 +130,8 @@ module region_table (
     // Register both regions beside the macro
     // The macro output changes only after an enabled cycle, so the rows load
     // one cycle after each access and hold the same word otherwise.
+    // Each pair keeps its rows in registers of its own, which the table's row
+    // array then reads, so that no array is written under several gated clocks.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_late <= 1'b0;
@@ -144,9 +148,12 @@ module region_table (
     );
 
     always_ff @(posedge row_clk) begin
-      row[2*p]   <= {macro_rdata[127], macro_rdata[119:0]};
-      row[2*p+1] <= {macro_rdata[255], macro_rdata[247:128]};
+      row_low  <= {macro_rdata[127], macro_rdata[119:0]};
+      row_high <= {macro_rdata[255], macro_rdata[247:128]};
     end
+
+    assign row[2*p]   = row_low;
+    assign row[2*p+1] = row_high;
   end
 
   // Compare the ranges and form the host pages

@@ -246,9 +246,15 @@ module rx_ingress #(
         .gated_clk   (lane_clk)
       );
 
+      // Each lane keeps its word in registers of its own, which the beat
+      // then reads, so that no vector is written under several gated clocks.
+      logic [31:0] lane_data;
+
       always_ff @(posedge lane_clk) begin
-        beat[lane*32 +: 32] <= rx_axis_tdata[lane*32 +: 32];
+        lane_data <= rx_axis_tdata[lane*32 +: 32];
       end
+
+      assign beat[lane*32 +: 32] = lane_data;
     end
 
     assign ring[i] = beat;
