@@ -37,7 +37,7 @@ def run_lines(log, name):
         if CHECK_LINE.match(line):
             taken.append(inside_terms(line))
         elif line.startswith("SIGNOFF "):
-            if f" {name}:" not in line:
+            if not re.match(r"^SIGNOFF \S+ " + re.escape(name) + r"[: ]", line):
                 raise ValueError(f"verdict line of another run: {line}")
             taken.append(line)
             return lines[starts[-1]].split(";")[0], taken
