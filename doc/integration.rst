@@ -25,6 +25,21 @@ The other figures come from run r22, the layout of the RTL of commit ``7ddf93f``
 commit ``c6aa368``, and say so; the outline, pins, budgets, grid and modes did not change
 after it, while cells, wires and tree did.
 
+Release 1.2 in work
+-------------------
+
+Release 1.2 is meant as a drop-in replacement for release 1.1: the outline, rows and every
+pin's layer, position and size stay those of release 1.1's final DEF, which ``make
+check-outline`` compares against ``runs/release_1_1_outline.txt`` (it passed on the A0 DEF of
+run r35).
+The clocks, resets, modes and port budgets do not change, and nothing changes at the pins.
+What changes for the tile is in the timing and power views: ``NUM_CONTEXTS`` is 28 in place
+of 32, and the registers that release 1.1 clocked in every cycle sit behind clock gates, so
+the workload at TT draws 191.8 mW in r35 in place of 216.4 mW, and the static drops there are
+1.42% on VDD and 2.44% on VSS (release 1.1: 1.63% and 2.61%).
+Release 1.2 has not passed its release runs, so its views are not handed over, and the rest
+of these notes describe release 1.1.
+
 Views
 -----
 

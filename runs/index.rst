@@ -412,6 +412,26 @@ A run that decided something has a record in this folder.
      - 0
      - 20,149
      - :doc:`r32_r35_clock_gating`
+   * - r35
+     - as r32h (commit 53b3444)
+     - final GDS, whole sign-off of A0 and B0
+     - +11.3
+     - 0
+     - +13.5
+     - 0 in the guides
+     - 0
+     - 20,149
+     - :doc:`r32_r35_clock_gating`
+   * - r36
+     - each gated array element a register of its own (commit d3554e6)
+     - final GDS; sign-off rtl, slack and clocks only
+     - +16.3 (route report)
+     - 0
+     - +13.1 (route report)
+     - 0 in the guides
+     - 0
+     - 20,196
+     - :doc:`r32_r35_clock_gating`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are

@@ -93,13 +93,91 @@ again on the global routes.
 The worst path moved from +3.11 ps to +12.64 ps, and hold at FF rose to +14.01 ps, since the
 repair that follows replaced what a trimmed path needed with fewer buffers.
 
+Added buffers by class
+----------------------
+
+The classes come from the final DEF's nets: a timing or slew buffer belongs to the tree of
+buffers below the first driver that is not a buffer, and a hold buffer chain to the pins at
+its end.
+Release 1.1 is r31's layout with its sign-off power table, and r35 is r32h's layout with the
+power table of r35's sign-off run.
+
+=========================================================  ================  ================
+class                                                      release 1.1       r35
+=========================================================  ================  ================
+timing and slew buffers                                    23,249 (4.82 mW)  23,239 (3.95 mW)
+- trees below a logic gate                                 12,880            11,573
+- trees below a register                                   6,839             7,827
+- trees below input ports (``scan_en`` among them)         3,054             3,314
+- ``scan_en`` tree (static in the workload)                2,909             3,096
+- side-path chains (a chain whose net also feeds a         13,905            13,037
+  short branch)
+- single buffers that split a load                         3,669             3,994
+hold buffers                                               11,742 (0.44 mW)  13,526 (1.04 mW)
+- ending at a register's D pin                             3,881             5,728
+- ending at a scan input (shift paths between neighbours)  3,734             3,215
+- ending at a macro input                                  2,006             515
+- ending at a logic gate                                   1,478             3,159
+=========================================================  ================  ================
+
+The hold buffers at D pins and logic gates grew with the gated branches, which the tree clocks
+apart from the free tree (r32e's ring registers stood 100 ps past the reference register at FF);
+the spread was not measured gate by gate.
+The macro inputs need fewer hold buffers than on release 1.1, for a reason not traced.
+The surplus hold buffers on setup-critical paths are the one class fixed at its cause in this
+release (253 taken out after global route).
+The ``scan_en`` tree, the side-path chains and the 10 ps hold margin that A0 keeps for B0 were
+read and left as they are: the margin holds B0's ECO to 144 added cells on release 1.1, and
+the ``scan_en`` tree is built by the transition repair of a net with 31,760 sinks.
+
 Sign-off
 --------
 
 r33 and r34 were whole ``make signoff`` runs stopped before their end: r33 (r32e's RTL) when
 the disk filled during its design rule windows, r34 (r32g's layout) to make room for r35.
-r35 is the clean ``make signoff`` (record) of commit ``53b3444`` at eight threads, whose
-layout equals r32h's.
+r35 is the ``make signoff`` (record) of commit ``53b3444`` at eight threads, whose layout
+equals r32h's (excerpt in ``runs/r35_a0_excerpt.txt``).
+A0 ended with SIGNOFF FAIL: 26 checks passed, and ``rtl`` and ``clocks`` failed.
+
+::
+
+  ERROR rtl     read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+  FAIL  clocks  port_skew/func/SS/clk: 0.034911 ns (at most 0.032),
+                u_retire.skid_valid$_DFF_P_/CLK at 0.3072, mean 0.3422; 1 of 2243 port registers over
+  figures: setup_slack_ns=0.011332 hold_slack_ns=0.013478 power_mw=191.83 cell_area_um2=20149
+
+The sign-off's RTL reader could not map three register arrays (``queue_state.done_by_age``,
+``iotlb.entry`` and ``region_table.row``), whose elements the gating had put on different
+gated clocks.
+Commit ``d3554e6`` gives each element a register of its own, as the other gated stores do, and
+the same reader script then leaves no array unmapped.
+Its layout (r36) reads setup +16.29 ps at SS and hold +13.12 ps at FF in the route report, with
+14,150 hold buffers and 20,195.5 um² of standard cells; it was not signed off as a whole.
+
+The other A0 figures of r35:
+
+=====================================  ===================  ===================
+item                                   release 1.1 (r31)    r35
+=====================================  ===================  ===================
+setup WNS at SS                        +11.6 ps             +11.3 ps
+hold WNS at FF                         +10.9 ps             +13.5 ps
+power in the workload at TT            216.4 mW             191.8 mW
+standard-cell power                    52.73 mW             28.13 mW
+standard-cell area                     21,184.2 um²         20,149.2 um²
+static IR drop, VDD and VSS            1.63%, 2.61%         1.42%, 2.44%
+mutants, all and control               29 of 30, 20 of 20   27 of 30, 20 of 20
+coverage, lines and branches           (passed)             99.36%, 98.98%
+SLVT share                             11.97%               9.89%
+clock balance, SS and FF               -0.0 ps, -2.0 ps     0.0 ps, -6.0 ps
+=====================================  ===================  ===================
+
+The mutants that survive are ``~sweep_last`` (as on release 1.1), a constant bit of context 16's
+host gate enable (``host_ctx == 16`` compared as 0), and ``done_queue == q`` inverted for one
+queue's done flag; the last two are new draws, and neither has a better test yet.
+The scan chains shift (32 chains, 30,057 flops), the four-state reset check passes, every view
+reads back, and the die, rows and pins equal release 1.1's.
+The floorplan check fails on the utilization at floorplan (54.88% against 56% +- 1), now a
+pending row.
 
 Not run
 -------

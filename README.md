@@ -13,22 +13,31 @@ the 32-bit AXI4-Lite control port. The block is one flat level in ASAP7, clocked
 
 The picture is drawn by `make picture` from the final layout of run r31 (commit `61751ce`), whose DEF the release run of commit `5dba1c9` rebuilt byte for byte.
 
-**Status: release 1.1.** Revisions A0 and B0 pass the sign-off command's release bars, and every
-project check passes. One `make signoff NUM_CORES=8 TOOL_THREADS=8 SIGNOFF_RECORD= SIGNOFF_RELEASE=--release`
-on a clean checkout of commit `5dba1c9`, with `build/` linked to an empty folder, rebuilt the
-block from RTL to GDS and views and ran `signoff run signoff/virtio_rx.toml -j 12 --release` on
-A0: SIGNOFF PASS, 29 checks passed (lock, and the record check against [runs/signoff.csv](runs/signoff.csv), among them) and 5 not applicable. It then built B0 by its ECO, proved B0's netlist equal to A0's, held it
-to its budget, read its views back and ran `signoff run signoff/virtio_rx_b0.toml -j 12 --release`:
-SIGNOFF PASS, 30 checks passed (lock, frozen and record among them) and 4 not applicable. Both reports say `"release": true`, and the run ended with exit 0
-(6,367 s; [runs/release_1_1.rst](runs/release_1_1.rst), excerpts in
-[runs/release_a0_excerpt.txt](runs/release_a0_excerpt.txt) and
-[runs/release_b0_excerpt.txt](runs/release_b0_excerpt.txt)). Its layout is that of run r31,
-which the clean `make signoff` of commit `61751ce` built and recorded in
-[runs/signoff.csv](runs/signoff.csv) ([runs/r31_clock_balance_and_guides.rst](runs/r31_clock_balance_and_guides.rst)).
-Release 1.1 was handed over as commit `8ea47a3`. The commits from `5dba1c9` to it change documents and
-records, and add one item to the CI flow gate (`routing:guide_overflow`, with its test case);
-none is an input of a flow stage or of a sign-off run. Release 1.0 (commit `7bcd774`,
-[runs/release_1_0.rst](runs/release_1_0.rst)) is the previous hand-off.
+**Status: release 1.2 in work; release 1.1 (commit `8ea47a3`) is the current hand-off.**
+Release 1.2 is a drop-in replacement for release 1.1 with less power and area: the same outline,
+rows and pins (`make check-outline` against [runs/release_1_1_outline.txt](runs/release_1_1_outline.txt)),
+`NUM_CONTEXTS` 28 in place of 32, and the registers that release 1.1 clocked in every cycle behind
+clock gates enabled by their load conditions (plan, section Clock gating). The whole `make signoff`
+of commit `53b3444` (run r35, [runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst)) ended
+A0 with SIGNOFF FAIL, 26 checks passed and two failed: `rtl`, since the sign-off's RTL reader
+could not map three register arrays written from blocks on different gated clocks, and `clocks`,
+where one port register (`u_retire.skid_valid`) stood 34.9 ps ahead of clk's mean arrival
+(limit 32 ps). Commit `d3554e6` gives each such array element a register of its own; its layout
+(r36) was not signed off as a whole. The release runs of release 1.2 have not been made.
+
+| release 1.2 target | release 1.1 | r35 (A0) | status |
+|---|---|---|---|
+| standard-cell power in the workload at TT, at least 20% below 52.7 mW | 52.73 mW | 28.13 mW (-46.7%) | met on r35 |
+| sign-off `power_mw` below 216.4 mW | 216.4 mW | 191.83 mW | met on r35 |
+| standard-cell area without fill, decap and taps, at least 3% below 21,184 um² | 21,184.2 um² | 20,149.2 um² (-4.9%) | met on r35 |
+| setup WNS at SS, at least +11.6 ps (A0) and +12.9 ps (B0) | +11.6 ps, +12.9 ps | +11.3 ps (A0) | missed by 0.3 ps on r35; r36's route report reads +16.3 ps |
+| hold, transitions, IR drop, port budgets, SLVT share, clock balance, scan, locked goals as in release 1.1 | all met | hold +13.5 ps at FF; electrical, ir, goals pass; port skew 34.9 ps of 32 | port skew missed on r35 |
+| die, rows and every pin as release 1.1's final DEF | reference | equal (`make check-outline`) | met on r35 |
+| B0 by the same ECO, within budget, equal to A0, SIGNOFF PASS | met | see r35's record | open |
+
+Area and power are grouped by `scripts/cell_budget.py` from the final DEF and the power check's
+instance table of each run. The utilization at floorplan falls to 54.88% with the smaller
+netlist in the same outline, under the plan's 56% +- 1, and `make check-floorplan` fails on it.
 
 Against release 1.0, release 1.1:
 - keeps a replay's staging blocks in the 96-block budget until its replay decides, as the
@@ -48,7 +57,7 @@ Against release 1.0, release 1.1:
 
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 
-## Targets and results
+## Targets and results of release 1.1
 
 The table gives release 1.1 (commit `8ea47a3`, the layout of r31); release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
@@ -93,6 +102,8 @@ runs each step. The repository copies no kit file; the flow reads the kit where 
 | `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select) and the directed run `+test=replay_count`, from tests/inside; the sign-off bench reaches no signal inside the design |
 | `make synth`, `make floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage restarts only when the content of its inputs changed |
 | `make views`, `make views-b0` | hand-off views of A0 (`build/virtio_rx/views`) and B0 (`build/virtio_rx/b0_views`): GDS, LEF with the reserved M7 tracks open, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode; none is committed, so rebuild them with these targets after `make signoff` or the flow |
+| `make check-outline` | the routed DEF's die area, rows and every pin against release 1.1's (`OUTLINE_DEF=` another DEF; scripts/outline_pins.py) |
+| `python3 scripts/cell_budget.py DEF POWER_TABLE --lef DIR` | standard-cell area and power by group (registers loaded every cycle and behind gates, tree, timing, slew and hold buffers) from a final DEF and the power check's instance table, `--compare A.csv B.csv` for two runs |
 | `make check-views`, `make check-views-b0` | read each views folder back against its DEF and the block's own timing (scripts/check_views.py) |
 | `make hold-trace` | one input's worst hold path in the read-back's timer and in the router, which writes the views, with a named cell's arcs (scripts/port_hold_path.tcl; `TRACE_PORT`, `TRACE_CLOCK`, `TRACE_CORNER`, `TRACE_CELLS`) |
 | `make signoff` | from a clean checkout: the flow to GDS and views, A0's whole sign-off run with `--record`, equivalence and the own checks, then B0's ECO, views, equivalence with A0, budget, views read-back and whole sign-off run, one run after the other ([doc/ci.rst](doc/ci.rst)); `make signoff SIGNOFF_RECORD= SIGNOFF_RELEASE=--release` runs both under the release bars, as releases 1.0 and 1.1 were made |
@@ -112,12 +123,23 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 
 ## Open items
 
-- Setup margin at SS is +11.6 ps in A0 and +12.9 ps in B0 on release 1.1, against +25.2 ps on
-  release 1.0. Replayed with the router's own guides, the routed repair ended 4.1 ps higher
-  (+15.8 ps against +11.6 ps; [runs/r31_clock_balance_and_guides.rst](runs/r31_clock_balance_and_guides.rst)),
-  and the remaining difference from release 1.0 comes with the port budgets' reference registers,
-  now chosen on extracted wires as sign-off chooses them, and the fixed RTL's synthesis; the
-  parts were not measured apart.
+- Release 1.2 is not released. r35's A0 run failed `rtl` (fixed in RTL by commit `d3554e6`, whose
+  layout r36 was not signed off as a whole) and `clocks` (one port register 34.9 ps ahead of clk's
+  mean, limit 32 ps), and its setup at SS (+11.3 ps) is 0.3 ps under release 1.1's. The next step
+  is a clean `make signoff` with `--record` and then the release runs of one commit.
+- The floorplan check fails on r35: the utilization at floorplan is 54.88% against the plan's
+  56% +- 1, because release 1.2 keeps release 1.1's outline with a smaller netlist.
+- r35 carries 13,526 hold buffers against release 1.1's 11,742: the gated branches stand apart
+  from the free tree at FF. The surplus on setup-critical paths is taken out after global route,
+  and the rest was not reduced ([runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst)).
+- The review of the clock gating (rows G1 to G9 of [doc/design_review.rst](doc/design_review.rst))
+  leaves open: no cycle-by-cycle comparison of the gated RTL with the RTL before it, enables stuck
+  at 1 that only cost power and so survive any bench, and no four-state bench run.
+- The setup margin lost between releases 1.0 and 1.1 (+25.2 ps to +11.6 ps at SS) was measured
+  apart by replays on release 1.1's flow: release 1.0's RTL reads 14.5 ps more on the same flow,
+  the router's own guides 3.0 ps more, and the extraction read back moves it by 1.6 ps, within
+  single-run noise ([runs/r32_margin_replays.rst](runs/r32_margin_replays.rst)). The worst path of
+  both is a line ring gate's enable, which release 1.2 splits into gates of 32 registers.
 - The router counts guides read from a file by their boxes' extent, so its routed repair reports
   the global routes in memory 18,497 tracks over the adjusted capacity (7,863 after its first
   round), while OpenROAD's route that detailed routing follows has none and detailed routing
@@ -134,9 +156,6 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 - The mutant `~sweep_last` survives in the sign-off mutants check (29 of 30 caught, all 20 in
   control logic); an own proof (scripts/sweep_mutant_proof.py) shows it changes no output the
   block uses, with one step argued from the RTL.
-- NUM_CONTEXTS stays 32, while 28 is the smallest setting that holds both throughput figures
-  ([runs/sizing_contexts.rst](runs/sizing_contexts.rst)); the change needs a new layout and
-  sign-off and is left for a later release.
 - The stress runs draw their port stalls at random every cycle, so any change of the bench's
   timing gives them other traffic, and which mutants they catch can change with it.
 - CI (`.ci/run`) passed in 720 s on a clean clone of commit `74d8436` with an empty `HOME`
