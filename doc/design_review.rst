@@ -367,3 +367,39 @@ mutants, all modules       29 of 30        29 of 30
 mutants, control logic     19 of 20        20 of 20
 bench runs                 12 (24.7 s)     12 (24.9 s)
 =========================  ==============  ===============
+
+Mutant survivors of release 1.2
+-------------------------------
+
+The function checks of the sign-off command on commit d3554e6
+(``make function SIGNOFF_CORES=6``, that is ``signoff run signoff/virtio_rx.toml -j 6 --only
+lock,design,bench,coverage,mutants``) passed, with 27 of 30 mutants caught over all modules and
+20 of 20 in control logic, and left three survivors: ``~sweep_last`` (as above), and two draws
+that are new with the clock gating.
+
+- Survivor 28 inverts bit 4 of the constant in context 16's host gate enable, so that context
+  16's host page loads on a host write to context 0 and never on its own. The sign-off bench
+  sees a context's host page only in the DMA addresses of the packets that it binds there, and
+  no run showed a wrong address.
+- Survivor 29 inverts the queue compare of queue 158's completion (the mutated netlist compares
+  ``done_queue`` with ``8'h9e``), so that a completion of any other queue of group 9 sets a done
+  flag of queue 158. No run of the sign-off bench retires on queue 158 after such a completion.
+
+The sign-off bench is locked, so the better tests stand in ``tests/inside`` and build with
+``BENCH_INSIDE=1``: one check holds each context's host page to the host writes that name it
+(changed only in the cycle after such a write, and then equal to the written page), and one
+holds each queue's done flags to the completions and commits that name that queue (unchanged in
+any other cycle out of reset).
+``tests/inside/run_mutant.sh NAME DIR`` builds the bench with the inside checks on a copy of the
+RTL that carries one of the two mutants and reports the failing runs.
+
+Runs of ``tests/inside/run_mutant.sh`` on the working tree of commit 321463e with these checks:
+the bench with the inside checks on the unchanged RTL passed its 12 runs (the workload run
+checked 285 host page writes and 32,224 cycles of done flags); with ``ctx16_host`` all 12 runs
+failed, each on the host page check alone (no port check fired); with ``done_q158`` one run
+(``test=control``, the only one with completions in group 9) failed, on the done flag check
+alone.
+A mutant of the same compare on queue 14, which the bench uses, failed 8 of 12 runs on port
+checks as well.
+The sign-off mutants check still counts both as survivors, since it runs the locked bench
+without the inside checks.

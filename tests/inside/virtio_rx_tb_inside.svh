@@ -211,3 +211,69 @@
       finish_run();
     end
   end
+
+  // Check each context's host page against the translation's host writes
+  // Both checks sample at the falling edge, where the registers hold what the rising edge loaded
+  // from the inputs sampled at the falling edge before.
+  // A context's host page changes only in the cycle after a host write that names it, and then
+  // holds the written page. The sign-off bench reads a context's host page only through the DMA
+  // addresses of the contexts that it uses, so a write enable that names the wrong context can
+  // stay unseen there.
+  logic [39:0] inside_host_before [64];
+  bit          inside_host_write = 1'b0;
+  int          inside_host_ctx = 0;
+  logic [39:0] inside_host_page = '0;
+  int          inside_host_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_translation_unit.u_context_array.rst_n) begin
+      for (int i = 0; i < $size(dut.u_translation_unit.u_context_array.host); i++) begin
+        if (inside_host_write && i == inside_host_ctx) begin
+          if (dut.u_translation_unit.u_context_array.host[i] !== inside_host_page) begin
+            fail($sformatf("context %0d host page %h after a write of %h", i,
+                           dut.u_translation_unit.u_context_array.host[i], inside_host_page));
+          end
+          inside_host_checks++;
+        end else if (dut.u_translation_unit.u_context_array.host[i] !== inside_host_before[i]) begin
+          fail($sformatf("context %0d host page %h changed from %h without a write naming it", i,
+                         dut.u_translation_unit.u_context_array.host[i], inside_host_before[i]));
+        end
+      end
+    end
+    for (int i = 0; i < $size(dut.u_translation_unit.u_context_array.host); i++) begin
+      inside_host_before[i] = dut.u_translation_unit.u_context_array.host[i];
+    end
+    inside_host_write = dut.u_translation_unit.u_context_array.host_valid;
+    inside_host_ctx = int'(dut.u_translation_unit.u_context_array.host_ctx);
+    inside_host_page = dut.u_translation_unit.u_context_array.host_page;
+  end
+
+  // Check each queue's done flags against the completions and commits that name it
+  // A queue's flags change only in a cycle with a completion or a commit of that queue, or in
+  // reset. A completion enable that names the wrong queue sets flags of a queue that the sign-off
+  // bench may not read again before the sweep.
+  logic [3:0] inside_done_before [256];
+  bit         inside_done_event [256];
+  int         inside_done_checks = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && dut.u_queue_state.rst_n) begin
+      for (int q = 0; q < 256; q++) begin
+        if (!inside_done_event[q] && dut.u_queue_state.done_by_age[q] !== inside_done_before[q]) begin
+          fail($sformatf("queue %0d done flags %b changed from %b without a completion or commit naming it", q,
+                         dut.u_queue_state.done_by_age[q], inside_done_before[q]));
+        end
+      end
+      inside_done_checks++;
+    end
+    for (int q = 0; q < 256; q++) begin
+      inside_done_before[q] = dut.u_queue_state.done_by_age[q];
+      inside_done_event[q] = !dut.u_queue_state.rst_n
+                             || (dut.u_queue_state.done_valid && dut.u_queue_state.done_queue == 8'(q))
+                             || (dut.u_queue_state.commit_valid && dut.u_queue_state.commit_queue == 8'(q));
+    end
+  end
+
+  final begin
+    $display("- inside: %0d host page writes checked, %0d cycles of done flags checked", inside_host_checks, inside_done_checks);
+  end
