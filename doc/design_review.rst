@@ -395,7 +395,7 @@ RTL that carries one of the two mutants and reports the failing runs.
 
 Runs of ``tests/inside/run_mutant.sh`` on the working tree of commit 321463e with these checks:
 the bench with the inside checks on the unchanged RTL passed its 12 runs (the workload run
-checked 285 host page writes and 32,224 cycles of done flags); with ``ctx16_host`` all 12 runs
+checked 272 host page writes and 17,920 cycles of done flags); with ``ctx16_host`` all 12 runs
 failed, each on the host page check alone (no port check fired); with ``done_q158`` one run
 (``test=control``, the only one with completions in group 9) failed, on the done flag check
 alone.

@@ -1,20 +1,22 @@
 name,figure,value
 virtio_rx,bench_beats_per_kcycle,1000
 virtio_rx,bench_hit_to_dma_cycles,8
-virtio_rx,cell_area_um2,21184.2
+virtio_rx,bench_parked_64b_beats_per_kcycle,1000
+virtio_rx,bench_parked_64b_packets_per_kcycle,500
+virtio_rx,cell_area_um2,20195.5
 virtio_rx,core_area_um2,86430
 virtio_rx,core_aspect,1.5993
 virtio_rx,die_area_um2,89059.1
 virtio_rx,excepted_endpoints,2
 virtio_rx,exceptions,8
-virtio_rx,hold_slack_ns,0.01091
+virtio_rx,hold_slack_ns,0.012653
 virtio_rx,max_delays_ns,1.92
 virtio_rx,period_ns,0.64
-virtio_rx,power_mw,216.429
-virtio_rx,setup_slack_ns,0.011577
-virtio_rx,synth_cells,94556
-virtio_rx,timed_endpoints,201150
-virtio_rx,wire_length_um,1.21719e+06
+virtio_rx,power_mw,190.51
+virtio_rx,setup_slack_ns,0.017948
+virtio_rx,synth_cells,86841
+virtio_rx,timed_endpoints,196452
+virtio_rx,wire_length_um,1.16271e+06
 virtio_rx_b0,bench_beats_per_kcycle,1000
 virtio_rx_b0,bench_hit_to_dma_cycles,8
 virtio_rx_b0,cell_area_um2,21192
