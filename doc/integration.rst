@@ -25,20 +25,38 @@ The other figures come from run r22, the layout of the RTL of commit ``7ddf93f``
 commit ``c6aa368``, and say so; the outline, pins, budgets, grid and modes did not change
 after it, while cells, wires and tree did.
 
-Release 1.2 in work
--------------------
+Release 1.2
+-----------
 
-Release 1.2 is meant as a drop-in replacement for release 1.1: the outline, rows and every
-pin's layer, position and size stay those of release 1.1's final DEF, which ``make
-check-outline`` compares against ``runs/release_1_1_outline.txt`` (it passed on the A0 DEF of
-run r35).
-The clocks, resets, modes and port budgets do not change, and nothing changes at the pins.
-What changes for the tile is in the timing and power views: ``NUM_CONTEXTS`` is 28 in place
-of 32, and the registers that release 1.1 clocked in every cycle sit behind clock gates, so
-the workload at TT draws 191.8 mW in r35 in place of 216.4 mW, and the static drops there are
-1.42% on VDD and 2.44% on VSS (release 1.1: 1.63% and 2.61%).
-Release 1.2 has not passed its release runs, so its views are not handed over, and the rest
-of these notes describe release 1.1.
+Release 1.2 is a drop-in replacement for release 1.1: the die, the core rows and every pin's
+layer, position and size equal release 1.1's final DEF, which ``make check-outline`` compares
+against ``runs/release_1_1_outline.txt`` (it passed on the A0 and B0 DEFs of run r37).
+The clocks, resets, modes, port budgets, grid, scan chains' ports and the reserved M7 tracks do
+not change, and nothing changes at the pins.
+What changes for the tile is in the timing and power views and the GDS: ``NUM_CONTEXTS`` is 28
+in place of 32, and the registers that release 1.1 clocked in every cycle sit behind clock gates
+enabled by their load conditions (*virtio_rx design plan*, *Clock gating*).
+Take the new Liberty and SPEF views of both corners, the netlist, LEF and GDS, and time the tile
+again with them; the LEF's pins and obstructions are as before.
+
+===============================================  =================  =================
+figure (A0, sign-off)                            release 1.1 (r31)  release 1.2 (r37)
+===============================================  =================  =================
+power in the workload at TT                      216.4 mW           190.5 mW
+standard-cell power in that workload             52.73 mW           26.80 mW
+standard-cell area without fill, decap, taps     21,184.2 um²       20,195.5 um²
+static IR drop, VDD and VSS                      1.63%, 2.61%       1.42%, 2.43%
+setup WNS at SS                                  +11.6 ps           +17.9 ps
+hold WNS at FF                                   +10.9 ps           +12.7 ps
+port registers from clk's mean arrival at SS     22.8 ps            29.3 ps (limit 32)
+mean insertion, clk less ctrl_clk, SS and FF     -0.0, -2.0 ps      1.5, -1.1 ps
+===============================================  =================  =================
+
+The port registers stand further from clk's mean than in release 1.1, since the gated branches
+move the mean; the budgets count from the reference register that the constraints name, so the
+tile's view of each port's timing is in the new Liberty views.
+The sections below give release 1.1's figures where they name release 1.1 or r31, and were not
+measured again on release 1.2 unless they name r37.
 
 Views
 -----

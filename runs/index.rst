@@ -424,10 +424,20 @@ A run that decided something has a record in this folder.
      - :doc:`r32_r35_clock_gating`
    * - r36
      - each gated array element a register of its own (commit d3554e6)
-     - final GDS; sign-off rtl, slack and clocks only
+     - final GDS; sign-off clocks alone (passed, 29.3 ps of 32 at SS)
      - +16.3 (route report)
      - 0
      - +13.1 (route report)
+     - 0 in the guides
+     - 0
+     - 20,196
+     - :doc:`r32_r35_clock_gating`
+   * - r37
+     - as r36 (commit 321463e)
+     - final GDS, whole sign-off of A0 and B0 (record)
+     - +17.9
+     - 0
+     - +12.7
      - 0 in the guides
      - 0
      - 20,196

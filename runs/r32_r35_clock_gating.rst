@@ -14,24 +14,24 @@ route report's, which read 1.9 ps under sign-off on release 1.1.
 Runs
 ----
 
-=====  ==============================================  ========  =======  ======  ==========  =========
-run    change                                          setup SS  hold FF  hold    area        cell
-                                                       (ps)      (ps)     buffers (um²)       power (mW)
-=====  ==============================================  ========  =======  ======  ==========  =========
-1.1    release 1.1 (r31), ``NUM_CONTEXTS`` 32          +9.73     +11.37   11,742  21,184.2    52.73
-r32a   ``NUM_CONTEXTS`` 28                             +11.34    +12.83   10,404  20,462.1    51.99
+=====  ==============================================  ========  =======  =======  ==========  =========
+run    change                                          setup SS  hold FF  hold     area        cell
+                                                       (ps)      (ps)     buffers  (um²)       power (mW)
+=====  ==============================================  ========  =======  =======  ==========  =========
+1.1    release 1.1 (r31), ``NUM_CONTEXTS`` 32          +9.73     +11.37   11,742   21,184.2    52.73
+r32a   ``NUM_CONTEXTS`` 28                             +11.34    +12.83   10,404   20,462.1    51.99
 r32b   gating in all units but the translation unit    -43.20    +10.09
 r32c   all units; record, check and stream-port        -73.24    +12.44
        gates of the ingress taken out again
-r32d   r32c, hold repaired only after global route     -79.36    +10.79   15,327  20,244.4    27.51
-r32e   ring gates on their registered select, with     +18.80    +9.97    22,562  21,189.2
+r32d   r32c, hold repaired only after global route     -79.36    +10.79   15,327   20,244.4    27.51
+r32e   ring gates on their registered select, with     +18.80    +9.97    22,562   21,189.2
        ``rx_axis_tvalid`` on hold multiplexers
-r32f   r32e, hold repaired only after global route     +10.96    +10.28   23,766  21,569.9
-r32g   ring lines in gates of 32 registers, enable     +3.11     +13.04   13,570  20,158.6
+r32f   r32e, hold repaired only after global route     +10.96    +10.28   23,766   21,569.9
+r32g   ring lines in gates of 32 registers, enable     +3.11     +13.04   13,570   20,158.6
        ``rx_axis_tvalid`` AND the registered select
-r32h   r32g, surplus hold buffers taken out after      +12.64    +14.01   13,526  20,149.2
+r32h   r32g, surplus hold buffers taken out after      +12.64    +14.01   13,526   20,149.2
        global route
-=====  ==============================================  ========  =======  ======  ==========  =========
+=====  ==============================================  ========  =======  =======  ==========  =========
 
 r32a to r32c ran at eight threads, the rest at four; r32d's layout ran again at four threads
 through the final stage for the power check and matched its eight-thread DEF in cells and area.
@@ -178,6 +178,62 @@ The scan chains shift (32 chains, 30,057 flops), the four-state reset check pass
 reads back, and the die, rows and pins equal release 1.1's.
 The floorplan check fails on the utilization at floorplan (54.88% against 56% +- 1), now a
 pending row.
+
+r37: the record run of release 1.2
+----------------------------------
+
+r37 is the ``make signoff NUM_CORES=8 TOOL_THREADS=8`` (record) of commit ``321463e``, whose
+RTL is that of ``d3554e6`` and whose layout equals r36's (the route report read the same
++16.29 ps at SS and +13.12 ps at FF).
+The make ran in the working tree in which the inside checks of commit ``7633e3e`` were being
+written; they are no input of a flow stage or of a sign-off run.
+A0 ended with SIGNOFF PASS, 28 checks passed (``rtl`` and ``clocks`` among them) and 6 not
+applicable.
+The port register furthest from clk's mean is ``u_rx_ingress.first_queue[1]``, 29.3 ps ahead of
+it at SS (limit 32 ps); ``u_retire.skid_valid``, r35's miss, is no longer among the furthest.
+Equivalence with the RTL, the floorplan check (with its pending row), the outline check, the
+SLVT share, the scan shift, the four-state reset check, the B0 estimate, the clock balance and
+the views' read-back passed.
+
+=====================================  ===================  ===================
+item (A0)                              release 1.1 (r31)    r37
+=====================================  ===================  ===================
+setup WNS at SS                        +11.6 ps             +17.9 ps
+setup WNS at TT and FF                 +96.4, +135.4 ps     +101.1, +142.2 ps
+hold WNS at FF                         +10.9 ps             +12.7 ps
+worst data transition at SS            124.4 ps             124.9 ps
+port registers from clk's mean, SS     22.8 ps              29.3 ps (limit 32)
+clock slew at TT                       (passed)             57.5 ps (limit 60)
+power in the workload at TT            216.4 mW             190.5 mW
+standard-cell power                    52.73 mW             26.80 mW (-49.2%)
+standard-cell area                     21,184.2 um²         20,195.5 um² (-4.7%)
+static IR drop, VDD and VSS            1.63%, 2.61%         1.42%, 2.43%
+mutants, all and control               29 of 30, 20 of 20   27 of 30, 20 of 20
+coverage, lines and branches           (passed)             99.36%, 98.98%
+SLVT share                             11.97%               10.24%
+clock balance, SS and FF               -0.0 ps, -2.0 ps     1.5 ps, -1.1 ps
+synthesized cells                      94,556               86,841
+placed standard cells                  130,990              124,699
+=====================================  ===================  ===================
+
+By group (``scripts/cell_budget.py`` on r37's final DEF and the power check's instance table):
+
+===================================  =========  ==========  ==========
+group                                instances  area (um²)  power (mW)
+===================================  =========  ==========  ==========
+macros                               22         30,334.6    99.71
+registers, loaded every cycle        3,201      1,171.1     5.54
+registers, behind a clock gate       26,860     9,800.6     3.44
+clock gates                          1,703      471.8       1.31
+clock tree buffers                   1,620      239.3       9.86
+timing and slew buffers              22,143     1,656.6     3.88
+hold buffers                         14,150     1,158.8     0.83
+other standard cells                 55,022     5,697.4     1.94
+standard cells                       124,699    20,195.5    26.80
+===================================  =========  ==========  ==========
+
+The three mutants that survive are those of r35; the two new ones are caught by the inside
+checks of ``tests/inside`` (design review, *Mutant survivors of release 1.2*).
 
 Not run
 -------

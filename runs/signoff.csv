@@ -19,17 +19,19 @@ virtio_rx,timed_endpoints,196452
 virtio_rx,wire_length_um,1.16271e+06
 virtio_rx_b0,bench_beats_per_kcycle,1000
 virtio_rx_b0,bench_hit_to_dma_cycles,8
-virtio_rx_b0,cell_area_um2,21192
+virtio_rx_b0,bench_parked_64b_beats_per_kcycle,1000
+virtio_rx_b0,bench_parked_64b_packets_per_kcycle,500
+virtio_rx_b0,cell_area_um2,20201.4
 virtio_rx_b0,core_area_um2,86430
 virtio_rx_b0,core_aspect,1.5993
 virtio_rx_b0,die_area_um2,89059.1
 virtio_rx_b0,excepted_endpoints,2
 virtio_rx_b0,exceptions,8
-virtio_rx_b0,hold_slack_ns,0.00591
+virtio_rx_b0,hold_slack_ns,0.007653
 virtio_rx_b0,max_delays_ns,1.92
 virtio_rx_b0,period_ns,0.64
-virtio_rx_b0,power_mw,216.43
-virtio_rx_b0,setup_slack_ns,0.012896
-virtio_rx_b0,synth_cells,94556
-virtio_rx_b0,timed_endpoints,201150
-virtio_rx_b0,wire_length_um,1.21726e+06
+virtio_rx_b0,power_mw,190.508
+virtio_rx_b0,setup_slack_ns,0.018219
+virtio_rx_b0,synth_cells,86841
+virtio_rx_b0,timed_endpoints,196452
+virtio_rx_b0,wire_length_um,1.16279e+06

@@ -11,33 +11,56 @@ the 32-bit AXI4-Lite control port. The block is one flat level in ASAP7, clocked
 
 ![Placement density, macros and pins of the routed block](doc/images/virtio_rx_layout.png)
 
-The picture is drawn by `make picture` from the final layout of run r31 (commit `61751ce`), whose DEF the release run of commit `5dba1c9` rebuilt byte for byte.
+The picture is drawn by `make picture` from the final layout of run r37 (commit `321463e`), the layout of release 1.2.
 
-**Status: release 1.2 in work; release 1.1 (commit `8ea47a3`) is the current hand-off.**
-Release 1.2 is a drop-in replacement for release 1.1 with less power and area: the same outline,
-rows and pins (`make check-outline` against [runs/release_1_1_outline.txt](runs/release_1_1_outline.txt)),
-`NUM_CONTEXTS` 28 in place of 32, and the registers that release 1.1 clocked in every cycle behind
-clock gates enabled by their load conditions (plan, section Clock gating). The whole `make signoff`
-of commit `53b3444` (run r35, [runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst)) ended
-A0 with SIGNOFF FAIL, 26 checks passed and two failed: `rtl`, since the sign-off's RTL reader
-could not map three register arrays written from blocks on different gated clocks, and `clocks`,
-where one port register (`u_retire.skid_valid`) stood 34.9 ps ahead of clk's mean arrival
-(limit 32 ps). Commit `d3554e6` gives each such array element a register of its own; its layout
-(r36) was not signed off as a whole. The release runs of release 1.2 have not been made.
+**Status: release 1.2 candidate; its release runs are in the section below the table.**
+Release 1.2 is a drop-in replacement for release 1.1 (commit `8ea47a3`) with less power and
+area: the same die, rows and pins (`make check-outline` against
+[runs/release_1_1_outline.txt](runs/release_1_1_outline.txt)), clocks, port budgets, modes and
+views, `NUM_CONTEXTS` 28 in place of 32, and the registers that release 1.1 clocked in every
+cycle behind clock gates enabled by their load conditions (plan, section Clock gating).
+The clean `make signoff NUM_CORES=8 TOOL_THREADS=8` of commit `321463e` (run r37,
+[runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst), excerpts in
+[runs/r37_a0_excerpt.txt](runs/r37_a0_excerpt.txt) and [runs/r37_b0_excerpt.txt](runs/r37_b0_excerpt.txt))
+ended with exit 0: A0 SIGNOFF PASS (28 checks passed, 6 not applicable), equivalence with the
+RTL and every own check passed, and B0, built by the same ECO on the new A0 and proved equal
+to A0's netlist, SIGNOFF PASS (29 checks passed, frozen and lock among them; setup +18.2 ps at SS, hold +7.7 ps at FF with 10 ps uncertainty, worst data transition 105.1 ps of 110 at SS); both runs recorded their figures in
+[runs/signoff.csv](runs/signoff.csv).
+The release runs (`make signoff NUM_CORES=8 TOOL_THREADS=8 SIGNOFF_RECORD= SIGNOFF_RELEASE=--release`
+on a clean clone of the commit that records r37) are not finished at this commit.
 
-| release 1.2 target | release 1.1 | r35 (A0) | status |
+| release 1.2 target (A0 unless named) | release 1.1 | release 1.2 (r37) | status |
 |---|---|---|---|
-| standard-cell power in the workload at TT, at least 20% below 52.7 mW | 52.73 mW | 28.13 mW (-46.7%) | met on r35 |
-| sign-off `power_mw` below 216.4 mW | 216.4 mW | 191.83 mW | met on r35 |
-| standard-cell area without fill, decap and taps, at least 3% below 21,184 um² | 21,184.2 um² | 20,149.2 um² (-4.9%) | met on r35 |
-| setup WNS at SS, at least +11.6 ps (A0) and +12.9 ps (B0) | +11.6 ps, +12.9 ps | +11.3 ps (A0) | missed by 0.3 ps on r35; r36's route report reads +16.3 ps |
-| hold, transitions, IR drop, port budgets, SLVT share, clock balance, scan, locked goals as in release 1.1 | all met | hold +13.5 ps at FF; electrical, ir, goals pass; port skew 34.9 ps of 32 | port skew missed on r35 |
-| die, rows and every pin as release 1.1's final DEF | reference | equal (`make check-outline`) | met on r35 |
-| B0 by the same ECO, within budget, equal to A0, SIGNOFF PASS | met | see r35's record | open |
+| standard-cell power in the workload at TT, at least 20% below 52.7 mW | 52.73 mW | 26.80 mW (-49.2%) | met |
+| sign-off `power_mw` below 216.4 mW | 216.4 mW | 190.51 mW | met |
+| standard-cell area without fill, decap and taps, at least 3% below 21,184 um² | 21,184.2 um² | 20,195.5 um² (-4.7%) | met |
+| setup WNS at SS, at least +11.6 ps (A0) and +12.9 ps (B0) | +11.6 ps, +12.9 ps | +17.9 ps, +18.2 ps | met |
+| hold at FF (5 ps uncertainty in A0, 10 ps in B0) | +10.9 ps, +5.9 ps | +12.7 ps, +7.7 ps | met |
+| data transitions (150 ps A0, 110 ps B0) | 124.4 ps, 103.2 ps at SS | 124.9 ps, 105.1 ps at SS | met |
+| static IR drop under 3% per rail | 2.61% | 2.43% (VSS), 1.42% (VDD) | met |
+| port budgets; port registers within 32 ps of clk's mean at SS | met; 22.8 ps | met; 29.3 ps | met |
+| SLVT share at most 35% | 11.97% | 10.24% | met |
+| clock balance within 10 ps, SS and FF | -0.0, -2.0 ps | 1.5, -1.1 ps | met |
+| scan: 32 chains shift | 30,857 flops | 30,057 flops | met |
+| locked goals (throughput, hit to AW, 64-byte parked run at least 990) | met | 1,000, 8 cycles, 1,000 beats per 1,000 cycles | met |
+| die, rows and every pin as release 1.1's final DEF | reference | equal in A0 and B0 (`make check-outline`) | met |
+| B0 by the same ECO, within budget, equal to A0, SIGNOFF PASS | met | 124 added, 102 resized, 9 moved (0.19%), 7.3 um² of hold buffers; EQUIVALENT; SIGNOFF PASS | met |
 
 Area and power are grouped by `scripts/cell_budget.py` from the final DEF and the power check's
 instance table of each run. The utilization at floorplan falls to 54.88% with the smaller
-netlist in the same outline, under the plan's 56% +- 1, and `make check-floorplan` fails on it.
+netlist in the same outline, under the plan's 56% +- 1; it stands as a pending row of
+`make check-floorplan`.
+
+Against release 1.1, release 1.2:
+- sets `NUM_CONTEXTS` to 28, the smallest count that holds both throughput figures
+  ([runs/sizing_contexts.rst](runs/sizing_contexts.rst));
+- gates the registers that loaded in every cycle with their load conditions, the line ring in
+  gates of 32 registers each enabled by `rx_axis_tvalid` and a registered select, and keeps
+  each gated element of an array in registers of its own;
+- takes out hold buffers on setup-critical paths after global route where the hold slack
+  through them allows (253 on r32h);
+- carries 14,150 hold buffers against 11,742 (the gated branches stand apart from the free
+  tree at FF).
 
 Against release 1.0, release 1.1:
 - keeps a replay's staging blocks in the 96-block budget until its replay decides, as the
@@ -58,6 +81,9 @@ Against release 1.0, release 1.1:
 virtio_rx is one flat level, so flat timing across a hierarchy does not apply.
 
 ## Targets and results of release 1.1
+
+These are release 1.1's figures; release 1.2's are in the table above and in
+[runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst).
 
 The table gives release 1.1 (commit `8ea47a3`, the layout of r31); release 1.0's figures are in
 [runs/release_1_0.rst](runs/release_1_0.rst).
@@ -99,7 +125,7 @@ runs each step. The repository copies no kit file; the flow reads the kit where 
 |---|---|
 | `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the flow through detailed routing, the floorplan check, the early sign-off run on the placed design, the flow gate and equivalence ([doc/ci.rst](doc/ci.rst)) |
 | `tb/run_bench.sh` | builds the testbench and runs its 12 runs |
-| `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select) and the directed run `+test=replay_count`, from tests/inside; the sign-off bench reaches no signal inside the design |
+| `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select, each context's host page, each queue's done flags) and the directed run `+test=replay_count`, from tests/inside; `tests/inside/run_mutant.sh NAME DIR` runs it on RTL with one of two sign-off survivors; the sign-off bench reaches no signal inside the design |
 | `make synth`, `make floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage restarts only when the content of its inputs changed |
 | `make views`, `make views-b0` | hand-off views of A0 (`build/virtio_rx/views`) and B0 (`build/virtio_rx/b0_views`): GDS, LEF with the reserved M7 tracks open, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode; none is committed, so rebuild them with these targets after `make signoff` or the flow |
 | `make check-outline` | the routed DEF's die area, rows and every pin against release 1.1's (`OUTLINE_DEF=` another DEF; scripts/outline_pins.py) |
@@ -123,14 +149,11 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 
 ## Open items
 
-- Release 1.2 is not released. r35's A0 run failed `rtl` (fixed in RTL by commit `d3554e6`, whose
-  layout r36 was not signed off as a whole) and `clocks` (one port register 34.9 ps ahead of clk's
-  mean, limit 32 ps), and its setup at SS (+11.3 ps) is 0.3 ps under release 1.1's. The next step
-  is a clean `make signoff` with `--record` and then the release runs of one commit.
-- The floorplan check fails on r35: the utilization at floorplan is 54.88% against the plan's
-  56% +- 1, because release 1.2 keeps release 1.1's outline with a smaller netlist.
-- r35 carries 13,526 hold buffers against release 1.1's 11,742: the gated branches stand apart
-  from the free tree at FF. The surplus on setup-critical paths is taken out after global route,
+- The utilization at floorplan is 54.88% against the plan's 56% +- 1, because release 1.2 keeps
+  release 1.1's outline with a smaller netlist; `make check-floorplan` passes with it as a
+  pending row (signoff/pending).
+- Release 1.2 carries 14,150 hold buffers (r37) against release 1.1's 11,742: the gated branches
+  stand apart from the free tree at FF. The surplus on setup-critical paths is taken out after global route,
   and the rest was not reduced ([runs/r32_r35_clock_gating.rst](runs/r32_r35_clock_gating.rst)).
 - The review of the clock gating (rows G1 to G9 of [doc/design_review.rst](doc/design_review.rst))
   leaves open: no cycle-by-cycle comparison of the gated RTL with the RTL before it, enables stuck
@@ -153,9 +176,15 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
 - A line ring select that is wrong only while no beat is accepted loads a ring line that holds
   no live beat, so no port shows it. Only the check that reads the register, which builds with
   `BENCH_INSIDE=1`, catches such a fault (run record of r27 and r28).
-- The mutant `~sweep_last` survives in the sign-off mutants check (29 of 30 caught, all 20 in
-  control logic); an own proof (scripts/sweep_mutant_proof.py) shows it changes no output the
-  block uses, with one step argued from the RTL.
+- Three mutants survive in the sign-off mutants check of release 1.2 (27 of 30 caught, all 20 in
+  control logic). `~sweep_last` changes no output the block uses, by an own proof
+  (scripts/sweep_mutant_proof.py) with one step argued from the RTL. The other two (context 16's
+  host gate enable, queue 158's completion compare) are caught by the inside checks of
+  tests/inside (`tests/inside/run_mutant.sh`), which the locked sign-off bench does not build;
+  the sign-off figure stays 27 of 30 (design review, Mutant survivors of release 1.2).
+- The port registers stand up to 29.3 ps from clk's mean at SS (limit 32 ps), against 22.8 ps in
+  release 1.1; the flow moves them inside 25 ps at the tree and does not correct them on the
+  routed wires (r35 had one at 34.9 ps, which a different netlist put back inside).
 - The stress runs draw their port stalls at random every cycle, so any change of the bench's
   timing gives them other traffic, and which mutants they catch can change with it.
 - CI (`.ci/run`) passed in 720 s on a clean clone of commit `74d8436` with an empty `HOME`
