@@ -271,6 +271,19 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: ci function early route-report flow-gate scan-shift xprop b0-impact clock-balance check-outline signoff
 
+# Lint: no register written from blocks on different clocks (design review, G2)
+# Verilator's full lint reports such a register as MULTIDRIVEN; the other lint classes are not judged here.
+# An error of the linter fails the check as well.
+LINT_LOG := $(BUILD)/lint/lint.log
+.PHONY: lint
+lint:
+	@mkdir -p $(dir $(LINT_LOG))
+	@verilator --lint-only -Wall -Wno-fatal --top-module $(DESIGN) rtl/*.sv sim/*.sv > $(LINT_LOG) 2>&1 \
+	  || { echo "lint: the linter stopped, log in $(LINT_LOG)"; tail -n 5 $(LINT_LOG); exit 1; }
+	@if grep -q '^%Error' $(LINT_LOG); then echo "lint: errors in $(LINT_LOG)"; exit 1; fi
+	@if grep '^%Warning-MULTIDRIVEN' $(LINT_LOG); then echo "lint: FAIL, registers driven from several clocks"; exit 1; fi
+	@echo "lint: PASS, no register driven from several clocks ($$(grep -c '^%Warning' $(LINT_LOG)) other lint warnings not judged)"
+
 # Function checks of the sign-off command
 function:
 	@echo "function: lock, design, bench, coverage and mutants into $(BUILD)/signoff_function"
@@ -377,7 +390,7 @@ signoff: views
 # The function checks need no layout, so they run beside the layout steps, which stop at the first failure.
 # Their cores and the flow's together fill the machine's 15.
 CI_FUNCTION_CORES ?= 7
-CI_LAYOUT_STEPS := synth route check-floorplan check-outline early flow-gate equiv
+CI_LAYOUT_STEPS := lint synth route check-floorplan check-outline early flow-gate equiv
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: tools"

@@ -16,6 +16,8 @@ Step                   What passes
 =====================  ============================================================================
 ``tools``              every tool of the flow is installed and prints its version
 ``function``           the sign-off command's lock, design, bench, coverage and mutant checks
+``lint``               no register of ``rtl/*.sv`` driven from blocks on different clocks (the
+                       linter's MULTIDRIVEN class; its other classes are not judged)
 ``synth``              synthesis of ``rtl/*.sv`` and the SLVT share of its netlist
 ``route``              floorplan, placement, scan stitching, clock tree, global and detailed
                        routing, with the routed database written as DEF and as a netlist

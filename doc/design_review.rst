@@ -152,8 +152,8 @@ each run.
    * - G2
      - The eight lanes of a ring line, and the rows of ``region_table``, ``iotlb`` and ``queue_state.done_by_age``, write slices of one vector from blocks on different gated clocks, which Verilator's ``-Wall`` lint reports as MULTIDRIVEN.
      - low
-     - None yet: synthesis and the parser read them as separate registers, and the bench builds without lint warnings. A variable for each lane would remove the warning.
-     - none (``verilator --lint-only -Wall`` is not run by any target)
+     - Fixed by commit d3554e6: each lane, row, entry and queue's flags is a register of its own that the vector or array reads (the sign-off ``rtl`` check had also failed on three of these arrays in r35). ``make lint`` now fails on any MULTIDRIVEN register and runs in CI.
+     - ``make lint`` passes on d3554e6 and fails on the four files before it (run in a scratch copy); sign-off ``rtl`` of r37
    * - G3
      - The region table's and IOTLB's write data gates take their enable from ``command_word``, a ``ctrl_clk`` register, through a 4-bit compare and a decoder.
      - medium
