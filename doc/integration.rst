@@ -31,6 +31,9 @@ Release 1.2
 Release 1.2 is a drop-in replacement for release 1.1: the die, the core rows and every pin's
 layer, position and size equal release 1.1's final DEF, which ``make check-outline`` compares
 against ``runs/release_1_1_outline.txt`` (it passed on the A0 and B0 DEFs of run r37).
+The release ``make signoff`` of commit ``b53eb5f`` (``runs/release_1_2.rst``) rebuilt r37's
+A0 and B0 DEFs byte for byte and passed the release bars in both revisions; the figures below
+are r37's, which that run read again.
 The clocks, resets, modes, port budgets, grid, scan chains' ports and the reserved M7 tracks do
 not change, and nothing changes at the pins.
 What changes for the tile is in the timing and power views and the GDS: ``NUM_CONTEXTS`` is 28

@@ -450,5 +450,6 @@ The clean ``make signoff`` of commit ``2e86eda``, whose layout equals r28's, is 
 :doc:`clean_signoff`, and the release runs of commit ``7bcd774`` on the same layout, with the
 r29 trial, in :doc:`release_1_0`.
 The release runs of commit ``5dba1c9`` on r31's layout are recorded in :doc:`release_1_1`.
+The release runs of commit ``b53eb5f`` on r37's layout (release 1.2) are recorded in :doc:`release_1_2`.
 The replays that measured apart the setup margin lost between releases 1.0 and 1.1 are recorded
 in :doc:`r32_margin_replays`.

@@ -13,7 +13,7 @@ the 32-bit AXI4-Lite control port. The block is one flat level in ASAP7, clocked
 
 The picture is drawn by `make picture` from the final layout of run r37 (commit `321463e`), the layout of release 1.2.
 
-**Status: release 1.2 candidate; its release runs are in the section below the table.**
+**Status: release 1.2.** A0 and B0 pass the sign-off command's release bars, and every project check passes.
 Release 1.2 is a drop-in replacement for release 1.1 (commit `8ea47a3`) with less power and
 area: the same die, rows and pins (`make check-outline` against
 [runs/release_1_1_outline.txt](runs/release_1_1_outline.txt)), clocks, port budgets, modes and
@@ -26,8 +26,17 @@ ended with exit 0: A0 SIGNOFF PASS (28 checks passed, 6 not applicable), equival
 RTL and every own check passed, and B0, built by the same ECO on the new A0 and proved equal
 to A0's netlist, SIGNOFF PASS (29 checks passed, frozen and lock among them; setup +18.2 ps at SS, hold +7.7 ps at FF with 10 ps uncertainty, worst data transition 105.1 ps of 110 at SS); both runs recorded their figures in
 [runs/signoff.csv](runs/signoff.csv).
-The release runs (`make signoff NUM_CORES=8 TOOL_THREADS=8 SIGNOFF_RECORD= SIGNOFF_RELEASE=--release`
-on a clean clone of the commit that records r37) are not finished at this commit.
+The release `make signoff NUM_CORES=8 TOOL_THREADS=8 SIGNOFF_RECORD= SIGNOFF_RELEASE=--release`
+on a clean clone of commit `b53eb5f`, with `build/` linked to an empty folder, rebuilt r37's
+synthesized netlist and A0 and B0 DEFs byte for byte and ended with exit 0 (6,744 s): A0
+SIGNOFF PASS, 29 checks passed (lock and record among them) and 5 not applicable; B0 SIGNOFF
+PASS, 30 checks passed (lock, frozen and record among them) and 4 not applicable; both reports
+say `"release": true` ([runs/release_1_2.rst](runs/release_1_2.rst), excerpts in
+[runs/release_1_2_a0_excerpt.txt](runs/release_1_2_a0_excerpt.txt) and
+[runs/release_1_2_b0_excerpt.txt](runs/release_1_2_b0_excerpt.txt)). Release 1.2 is handed over
+as the commit that holds this README; the commits after `b53eb5f` change documents, records and
+the project's own checks (`make lint`, the plan's planned size), none of them an input of a flow
+stage or a sign-off run. Release 1.1 is commit `8ea47a3`.
 
 | release 1.2 target (A0 unless named) | release 1.1 | release 1.2 (r37) | status |
 |---|---|---|---|
