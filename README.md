@@ -197,8 +197,9 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   routed wires (r35 had one at 34.9 ps, which a different netlist put back inside).
 - The stress runs draw their port stalls at random every cycle, so any change of the bench's
   timing gives them other traffic, and which mutants they catch can change with it.
-- CI (`.ci/run`) passed in 720 s on a clean clone of commit `74d8436` with an empty `HOME`
-  ([doc/ci.rst](doc/ci.rst)); its route report reads setup +9.73 ps at SS, 1.9 ps under sign-off's.
+- CI (`.ci/run`) passed in 1,079 s on a clean clone of commit `4656d3d` with an empty `HOME`,
+  with the release run finished and nothing else running ([doc/ci.rst](doc/ci.rst)); its
+  function checks, beside the layout steps, take most of that time.
 - The route report read setup +11.76 ps at SS on release 1.0's layout, where r28's record gave
   +20.1 ps and sign-off +25.2 ps; r28's routed stage had chosen its reference registers on cell
   delays (see the second change of r31), which may account for the first difference; neither
