@@ -13,6 +13,8 @@ module dma_engine #(
   input  logic           end_write,
   input  logic [3:0]     end_reason,
   input  logic [63:0]    end_addr,
+  input  logic           end_write_soon,
+  input  logic           hit_next,
 
   // Burst facts of each bound context
   input  logic           bind_valid,
@@ -174,10 +176,10 @@ module dma_engine #(
   // Queue the ends
   localparam int END_BITS = $clog2(NUM_CONTEXTS) + 1;
 
-  // A hit given while no write waits goes straight into the AW registers.
-  // Every other step of an end runs a cycle later from a registered copy.
-  // Writes and ends without a write queue apart, so a hit never waits
-  // behind a drop, and each path keeps the order its ends were given.
+  // A write end goes straight into the AW registers whenever they have room,
+  // ahead of writes that wait, since the order of bursts is free. Every other
+  // step of an end runs a cycle later from a registered copy. Writes and ends
+  // without a write queue apart, so a hit never waits behind a drop.
   logic                 copy_valid;
   logic [5:0]           copy_ctx;
   logic                 copy_write;
@@ -253,12 +255,17 @@ module dma_engine #(
   assign id_next        = id_pop ? id_second : id_head;
   assign id_ok          = id_pop ? (id_count >= 6'd2) : ~id_empty;
   assign write_room     = ~aw_skid_valid & id_ok;
-  assign bypass         = end_valid & end_write & write_empty & ~write_push & write_room & ~post_head;
-  assign dispatch_write = ~write_empty & ~post_valid & write_room;
+  assign bypass         = end_valid & end_write & write_room & ~post_head;
   assign write_pop      = dispatch_write;
+
+  // Dispatch a waiting write only into a cycle that no end can take
+  // end_write_soon covers an end of this cycle and hit_next a first-lookup hit
+  // of the next, so a new hit always finds the AW registers free of a post.
+  assign dispatch_write = ~write_empty & ~post_valid & write_room & ~end_write_soon & ~hit_next;
 
   // Register the end copy and the write post stage
   logic       post_bypassed;
+  logic       post_overtook;
   logic [5:0] post_ctx;
   logic [5:0] drop_next_ctx;
 
@@ -272,8 +279,10 @@ module dma_engine #(
     end
   end
 
+  // Mark a bypass that went ahead of older writes
   always_ff @(posedge clk) begin
     post_bypassed <= bypass;
+    post_overtook <= bypass & ~(write_empty & ~write_push) & ~sync_req;
   end
 
   // Copy each end given
@@ -368,11 +377,13 @@ module dma_engine #(
   );
 
   // Load the write address into the output or skid register
-  // Both registers take the end channel whenever they are free, so the end
-  // reaches them through one 2:1 mux with registered selects. awready
-  // reaches only the two valid bits and the hold mux of the output register.
+  // A load goes to the output register when it is empty or sends this cycle,
+  // else to the skid. The skid is empty in any cycle with a load, because a
+  // bypass needs write_room and a post follows a dispatch that found no load,
+  // so the skid moves out only in a cycle without one. awready reaches the two
+  // valid bits and the selects of the output register.
   logic        aw_load;
-  logic        aw_take;
+  logic        aw_out_free;
   logic        aw_from_skid;
   logic [4:0]  aw_id;
   logic        aw_clk;
@@ -390,35 +401,36 @@ module dma_engine #(
   assign aw_id        = post_head ? id_head : id_next;
   assign aw_addr      = post_head ? rd_host_addr : end_addr;
   assign aw_beats     = post_head ? post_beats : beats_table[end_ctx[CTX_BITS-1:0]];
-  assign aw_take      = dma_awvalid & dma_awready;
-  assign aw_from_skid = aw_skid_valid & (~dma_awvalid | aw_take);
+  assign aw_out_free  = ~dma_awvalid | dma_awready;
+  assign aw_from_skid = aw_skid_valid & aw_out_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dma_awvalid   <= 1'b0;
       aw_skid_valid <= 1'b0;
     end else begin
-      dma_awvalid   <= (dma_awvalid & ~aw_take) | aw_from_skid | (aw_load & ~dma_awvalid);
-      aw_skid_valid <= (aw_skid_valid & ~aw_from_skid) | (aw_load & dma_awvalid);
+      dma_awvalid   <= ~aw_out_free | aw_skid_valid | aw_load;
+      aw_skid_valid <= (aw_skid_valid & ~aw_out_free) | (aw_load & ~aw_out_free);
     end
   end
 
   // Open the output gate on registered state alone
   // The gate's clock runs ahead of the registers, so awready would miss its
-  // enable. A waiting skid entry opens the gate, and awready then picks
-  // between the skid entry and the held burst.
+  // enable. The gate opens whenever a load or the skid can reach the output
+  // register, and awready then picks between the new burst, the skid entry
+  // and the held burst.
   clock_gate u_aw_gate (
     .clk         (clk),
-    .enable      (aw_skid_valid | ~dma_awvalid),
+    .enable      (aw_skid_valid | ~dma_awvalid | post_head | end_write_soon),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
   );
 
   // Pick the address with one-hot selects
   // The host address comes late from the context read, so it meets a single
-  // AND-OR whose select comes from registers.
-  assign aw_pick_new = ~dma_awvalid & ~aw_skid_valid;
-  assign aw_hold     = dma_awvalid & ~aw_from_skid;
+  // AND-OR whose selects come from registers and awready.
+  assign aw_pick_new = aw_out_free & ~aw_skid_valid;
+  assign aw_hold     = ~aw_out_free;
 
   always_ff @(posedge aw_clk) begin
     dma_awaddr <= ({64{aw_pick_new & post_head}} & rd_host_addr) |
@@ -428,7 +440,7 @@ module dma_engine #(
     if (aw_from_skid) begin
       dma_awid  <= {1'b0, skid_id};
       dma_awlen <= {1'b0, skid_beats};
-    end else if (!dma_awvalid) begin
+    end else if (aw_pick_new) begin
       dma_awid  <= {1'b0, aw_id};
       dma_awlen <= {1'b0, aw_beats};
     end
@@ -657,8 +669,10 @@ module dma_engine #(
   end
 
   // Follow the burst through staging
-  // Four lines cover the read latency of 5 at one beat a cycle.
-  localparam int LINE_DEPTH = 4;
+  // A line keeps its place from its read until its second beat loads a slot,
+  // about nine cycles with the read latency of 5, so eight lines keep W at one
+  // beat a cycle also for lines of one beat.
+  localparam int LINE_DEPTH = 8;
 
   logic         read_active;
   logic [5:0]   read_ctx;
@@ -1025,13 +1039,44 @@ module dma_engine #(
   assign w_ctx        = slot_ctx[slot_rd];
 
   // Pick the next beat with one-hot selects
-  // The selects come from registers, so the beat is ready early in the cycle.
-  always_comb begin
-    line_beat = '0;
-    for (int i = 0; i < LINE_DEPTH; i++) begin
-      line_beat |= {256{line_rd_sel[i] & beat_sel}} & line_store[i][511:256];
-      line_beat |= {256{line_rd_sel[i] & ~beat_sel}} & line_store[i][255:0];
+  // The pick names a line and its half. Each 16-bit group of the beat has its
+  // own copy of the pick register, so a select drives 16 data bits and the beat
+  // is ready early in the cycle. The copies equal the read pointer and beat
+  // select in every cycle.
+  localparam int PICKS = 2 * LINE_DEPTH;
+
+  logic [LINE_DEPTH-1:0] line_rd_sel_next;
+  logic                  beat_sel_next;
+  logic [PICKS-1:0]      pick_next;
+
+  assign line_rd_sel_next = line_pop ? {line_rd_sel[LINE_DEPTH-2:0], line_rd_sel[LINE_DEPTH-1]} : line_rd_sel;
+  assign beat_sel_next    = w_load ? ~line_done : beat_sel;
+
+  for (genvar i = 0; i < LINE_DEPTH; i++) begin : g_pick_next
+    assign pick_next[2*i]     = line_rd_sel_next[i] & ~beat_sel_next;
+    assign pick_next[2*i + 1] = line_rd_sel_next[i] & beat_sel_next;
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_pick
+    logic [PICKS-1:0] pick;
+    logic [15:0]      group_beat;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pick <= PICKS'(1);
+      end else begin
+        pick <= pick_next;
+      end
     end
+
+    always_comb begin
+      group_beat = '0;
+      for (int p = 0; p < PICKS; p++) begin
+        group_beat |= {16{pick[p]}} & line_store[p / 2][256 * (p % 2) + 16 * g +: 16];
+      end
+    end
+
+    assign line_beat[16*g +: 16] = group_beat;
   end
 
   // Free blocks and contexts a cycle after their beat leaves
@@ -1078,34 +1123,64 @@ module dma_engine #(
   end
 
   // Take the write response
-  // Two responses wait for retirement, so bready stays high while it keeps up.
+  // The spill queue has a place for the response of every retire entry, and
+  // an entry's ID returns only when retirement takes its response, so bready
+  // stays high from the end of reset. Responses reach retirement through two
+  // registers, which keep the entry read on a short path. The order of
+  // responses is free, so one enters the head registers directly while none
+  // spills.
   logic       b_accept;
   logic       b_take;
-  logic [1:0] b_count;
-  logic [1:0] b_count_next;
   logic       b_new;
   logic [4:0] b_new_id;
   logic       b_empty;
+  logic [1:0] b_count;
+  logic       b_room;
+  logic       b_direct;
+  logic       spill_push;
+  logic       spill_pop;
+  logic       spill_empty;
+  logic [5:0] spill_head;
 
-  assign b_accept     = dma_bvalid & dma_bready;
-  assign b_take       = response_valid & response_ready;
-  assign b_count_next = b_count + 2'(b_accept) - 2'(b_take);
+  assign b_accept   = dma_bvalid & dma_bready;
+  assign b_take     = response_valid & response_ready;
+  assign b_room     = (b_count != 2'd2);
+  assign b_direct   = b_accept & spill_empty & b_room;
+  assign spill_push = b_accept & ~b_direct;
+  assign spill_pop  = ~spill_empty & b_room;
+
+  gated_fifo #(
+    .DEPTH (32),
+    .WIDTH (6)
+  ) u_response_spill (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (spill_push),
+    .push_data ({dma_bid[4:0], dma_bresp != 2'b00}),
+    .pop       (spill_pop),
+    .head_data (spill_head),
+    .empty     (spill_empty),
+    .full      (),
+    .count     ()
+  );
 
   flop_fifo #(
     .DEPTH (2),
-    .WIDTH (7)
+    .WIDTH (6)
   ) u_response_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (b_accept),
-    .push_data ({dma_bid, dma_bresp != 2'b00}),
+    .push      (b_direct | spill_pop),
+    .push_data (spill_pop ? spill_head : {dma_bid[4:0], dma_bresp != 2'b00}),
     .pop       (b_take),
-    .head_data ({response_id, response_error}),
+    .head_data ({response_id[4:0], response_error}),
     .empty     (b_empty),
     .full      (),
     .count     (b_count)
   );
 
+  assign response_id[5]  = 1'b0;
   assign response_valid = ~b_empty;
 
   always_ff @(posedge clk) begin
@@ -1114,7 +1189,7 @@ module dma_engine #(
       dma_bready <= 1'b0;
     end else begin
       b_new      <= b_accept;
-      dma_bready <= (b_count_next != 2'd2);
+      dma_bready <= 1'b1;
     end
   end
 
@@ -1158,8 +1233,10 @@ module dma_engine #(
 
   // Wait for the bursts ahead of a SYNC
   // The mask holds the responses still owed, and the count the ends given
-  // ahead of the SYNC that have not yet taken an ID or been dropped. Ends
-  // take their IDs or drop in the order they were given.
+  // ahead of the SYNC that have not yet taken an ID. Write ends take their
+  // IDs in the order they were given, except a bypass that goes ahead of
+  // waiting writes. Such an end is newer than all of them, so it counts for
+  // the SYNC only when it came in the SYNC's own cycle.
   logic                sync_active;
   logic [31:0]         sync_mask;
   logic [END_BITS-1:0] sync_count;
@@ -1169,7 +1246,7 @@ module dma_engine #(
   logic                sync_settle;
 
   assign end_settle  = post_valid;
-  assign sync_settle = end_settle & (sync_count != '0);
+  assign sync_settle = end_settle & ~post_overtook & (sync_count != '0);
   assign owed_next   = owed + END_BITS'(end_valid & end_write) - END_BITS'(end_settle);
 
   always_ff @(posedge clk) begin

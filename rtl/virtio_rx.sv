@@ -408,6 +408,8 @@ module virtio_rx #(
   logic         end_valid;
   logic [5:0]   end_ctx;
   logic         end_write;
+  logic         end_write_soon;
+  logic         hit_next;
   logic [3:0]   end_reason;
   logic [63:0]  end_addr;
   logic [5:0]   rd_ctx;
@@ -454,6 +456,8 @@ module virtio_rx #(
     .end_write        (end_write),
     .end_reason       (end_reason),
     .end_addr         (end_addr),
+    .end_write_soon   (end_write_soon),
+    .hit_next         (hit_next),
     .rd_ctx           (rd_ctx),
     .rd_queue         (rd_queue),
     .rd_slot          (rd_slot),
@@ -511,6 +515,8 @@ module virtio_rx #(
     .end_write         (end_write),
     .end_reason        (end_reason),
     .end_addr          (end_addr),
+    .end_write_soon    (end_write_soon),
+    .hit_next          (hit_next),
     .bind_valid        (bind_valid),
     .bind_ctx          (bind_ctx),
     .bind_pkt_len      (bind_pkt_len),
