@@ -116,7 +116,7 @@ Every output comes straight from a flop, except ``scan_out``.
      - out
      - 6
      - clk
-     - retire entry of the packet
+     - retire entry of the packet, 0 to 31 (bit 5 is always 0)
    * - ``dma_awaddr``
      - out
      - 64
@@ -176,7 +176,7 @@ Every output comes straight from a flop, except ``scan_out``.
      - in
      - 6
      - clk
-     - retire entry of the response
+     - retire entry of the response (bit 5 is ignored)
    * - ``dma_bresp``
      - in
      - 2
@@ -364,6 +364,8 @@ Any other length or beat count is outside this specification.
 A first beat is accepted only when a packet context is free and at least 16 staging
 blocks of 256 bytes are free and not reserved.
 The packet then reserves ceil(length/256) blocks.
+A first beat also waits while four or more packets that are not written wait to return
+their staging blocks, or while four or more QDROP counts wait to be added.
 Inside a packet, ``rx_axis_tready`` stays high, so every later beat is accepted in the
 cycle it is offered, unless the ``clk`` domain enters reset.
 CNT_RX_PACKETS counts every first beat accepted.
@@ -429,14 +431,17 @@ burst when the stream source has not yet delivered the packet's later beats.
 W beats follow the order of the AW transfers.
 The order of bursts between packets is free, including packets of one queue, because
 the used records restore each queue's buffer order.
-A retire entry is reused only after its write response, so at most 64 bursts are
-outstanding.
+The block has 32 retire entries, and an entry is reused only after retirement has taken
+its write response, so at most 32 bursts are outstanding.
 
 Write responses may come in any order.
 An OKAY response retires the buffer with reason 0 and the packet length.
 Any other response retires it with reason 9.
-``dma_bready`` is low only while the ``clk`` domain is in reset or while the retire path
-is full, which happens when ``used_ready`` holds used records back.
+``dma_bready`` is low only while the ``clk`` domain is in reset and in the first cycle
+after the reset ends.
+It stays high at all other times, also while ``used_ready`` holds used records back.
+Responses then wait inside the block and keep their retire entries, so AW stops once
+every entry is taken.
 
 Hit latency
 ~~~~~~~~~~~
@@ -444,8 +449,11 @@ Hit latency
 ``hit_to_dma_cycles`` counts the clock edges from the edge that completes a packet's
 first-beat handshake to the first edge at which ``dma_awvalid`` is sampled high for
 that packet.
-It must be at most 8 for every packet whose translation hits on its first lookup while
-``dma_awready`` is not holding back AW.
+It must be at most 8 for every packet whose translation hits on its first lookup,
+provided ``dma_awready`` was high in the two cycles before the seventh edge after the
+first-beat handshake, the edge at which the packet's AW is due.
+An AW held back by ``dma_awready`` in those two cycles may delay the packet's AW.
+The limit does not apply to a packet whose AW waits because every retire entry is taken.
 
 Used records
 ~~~~~~~~~~~~
@@ -460,7 +468,9 @@ Buffer records
 ~~~~~~~~~~~~~~
 
 A record is taken into an input register and stored in its queue's next free slot.
-A queue has four slots, and a slot is free again when its buffer is retired.
+A queue has four slots.
+A slot is free again once its buffer has its write response or has ended without a
+write, in the queue's buffer order, and no later than the handshake of its used record.
 After a take, ``buf_ready`` is low for one cycle and is high again in the second cycle
 when the taken record's queue had a free slot, so the port takes one record every second
 cycle while the queues have room.
@@ -474,9 +484,10 @@ Throughput
 
 ``beats_per_kcycle`` is the number of beats accepted on ``rx_axis`` in each 1,000
 cycles of a measurement window of at least 10,000 cycles after warm-up.
-During the window the stream is always valid, packets are 64 to 1,536 bytes on many
-queues, the record and host ports never stall, write responses return 32 cycles after
-the last W beat, and 16 contexts stay parked because firmware holds back its answers.
+During the window the stream is always valid and carries packets of any mix of lengths
+from 64 to 1,536 bytes on many queues, the record and host ports never stall, write
+responses return 32 cycles after the last W beat, and 16 contexts stay parked because
+firmware holds back its answers.
 It must be at least 990 at ``NUM_CONTEXTS`` = 28, the size the block is built with.
 The same figure must also be at least 990 when 16 queues (16 to 31) each hold one parked
 64-byte head and the stream runs 64-byte packets back to back on the other 16 queues
@@ -562,6 +573,8 @@ Freeing contexts
 A context is freed when the last W beat of its packet is accepted.
 A packet that is dropped, fails a check or matches no region frees its context once its
 last beat has been staged.
+A packet that finds no buffer, or whose queue is disabled, frees its context within
+three cycles of its first beat and its blocks once its last beat has been staged.
 CTX_STATUS shows the contexts in use and parked.
 A parked packet at the head of a queue therefore holds only buffer slots of its queue,
 never contexts of later packets.
@@ -597,6 +610,7 @@ ignored.
 One access is served at a time, and AR and AW may be accepted in either order.
 Every access completes unless ``csr_bready`` or ``csr_rready`` is held low.
 
+Bits that a register does not define read as 0, and writes to them are ignored.
 Reads and writes of unmapped addresses complete with SLVERR.
 In the control domain these are 0x0010 to 0x001C and 0x0044 to 0x00FC.
 Accesses to ``clk``-domain registers (0x0100 and up) while the ``clk`` domain is in
@@ -671,12 +685,12 @@ Core domain (``clk``)
      - CTX_STATUS
      - RO
      -
-     - bits 7:0 contexts in use, bits 15:8 contexts parked, bits 23:16 staging blocks held by parked contexts
+     - bits 7:0 contexts in use, parked ones included, bits 15:8 contexts parked, bits 23:16 staging blocks held by parked contexts
    * - 0x0108
      - STAGE_STATUS
      - RO
      - 128
-     - bits 7:0 staging blocks free
+     - bits 7:0 staging blocks free. A block that a packet has reserved counts as free until the packet's first beat for that block arrives.
    * - 0x0110
      - REQ_LO
      - RO
@@ -766,7 +780,7 @@ Core domain (``clk``)
      - QSTATUS[q]
      - RO
      - 0
-     - bits 2:0 records posted and not bound, bits 6:4 records held (posted and not retired), bits 9:8 next slot to bind, bits 13:12 next slot to retire
+     - bits 2:0 records posted and not bound, bits 6:4 records held (posted and not retired), bits 9:8 next slot to bind, bits 13:12 next slot to retire. A record waiting in the input register is counted once it is stored.
 
 The queue index q runs from 0 to 255.
 Counters, QDROP included, are 32 bits wide, wrap, and clear only at a ``clk``-domain
@@ -835,6 +849,39 @@ bits       region field
 =========  ==============================================================
 
 All regions and IOTLB entries are invalid after a ``clk``-domain reset.
+
+Time bounds
+~~~~~~~~~~~
+
+The table gives the longest time from an event to the answer that follows it, so you can
+tell a slow answer from a hang.
+A bound counts the edges of the named clock from the edge of the event to the edge at
+which the answer is set or its handshake completes.
+The bounds hold while ``csr_bready`` and ``csr_rready`` are high, no other control
+access waits, and neither domain is in reset or in the clear after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - from
+     - to
+     - at most
+   * - handshake of the last host write response that a SYNC waits for
+     - IRQ_STATUS.SYNC_DONE set, and ``irq`` when enabled
+     - 5 ``clk`` cycles
+   * - request queue turning empty or not empty
+     - IRQ_STATUS.REQ follows, and ``irq`` when enabled
+     - 2 ``clk`` cycles
+   * - handshake of the control write response of a RESOLVE, with no other command queued and no other context waiting to replay
+     - the k-th context it releases enters the translation pipeline, even with new lookups at their full rate
+     - 5 + 2k ``clk`` cycles, or 8 + 2k when lookups of the key in the pipeline are released too
+   * - handshake of a control request (the read address, or the later of write address and write data)
+     - its response handshake
+     - 2 ``ctrl_clk`` cycles for a control-domain register, 11 for a ``clk``-domain register, 4 for a CMD write once every earlier command has taken effect
+   * - a first beat offered and the conditions of section Accepting a packet met
+     - handshake of that first beat
+     - 3 ``clk`` cycles, or 5 after the handshake of the last W beat whose packet frees the context and blocks
 
 When requests meet
 ------------------
@@ -978,6 +1025,10 @@ After a reset ends
 Every ready output may rise from the first cycle after its domain's reset ends, except
 ``rx_axis_tready``, which waits for the 256-cycle clear.
 A transfer offered in that time waits for ready under the handshake rules.
+The clear takes the 256 cycles that follow the edge at which the core reset ends, which
+is the second ``clk`` edge after ``rst_n`` rises.
+``rx_axis_tready`` rises at the 260th ``clk`` edge after ``rst_n`` rises, so the first beat
+can be accepted at the 261st.
 After a core reset ends, a control access to a ``clk``-domain register is answered
 normally, with OKAY and the register's reset value, from the first ``ctrl_clk`` cycle
 in which the ``clk`` domain is out of reset.

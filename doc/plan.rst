@@ -107,7 +107,7 @@ Units
      -
    * - ``retire``
      - ``u_retire``
-     - 64 retire entries, per-queue buffer order, used records, SYNC completion
+     - 32 retire entries, per-queue buffer order, used records, SYNC completion
      -
    * - ``csr``
      - ``u_csr``
