@@ -14,7 +14,6 @@ module dma_engine #(
   input  logic [3:0]     end_reason,
   input  logic [63:0]    end_addr,
   input  logic           end_write_soon,
-  input  logic           hit_next,
 
   // Burst facts of each bound context
   input  logic           bind_valid,
@@ -243,25 +242,24 @@ module dma_engine #(
   logic [4:0]  id_next;
   logic        id_ok;
   logic        post_head;
-  logic        aw_skid_valid;
+  logic        end_skid_valid;
+  logic        post_skid_valid;
   logic [3:0]  discard_count;
   logic        post_valid;
   logic        bypass;
   logic        dispatch_write;
-  logic        write_room;
 
   // A burst posted in this cycle takes the head ID, so a new one takes the next
   assign id_pop         = post_valid;
   assign id_next        = id_pop ? id_second : id_head;
   assign id_ok          = id_pop ? (id_count >= 6'd2) : ~id_empty;
-  assign write_room     = ~aw_skid_valid & id_ok;
-  assign bypass         = end_valid & end_write & write_room & ~post_head;
+  assign bypass         = end_valid & end_write & ~end_skid_valid & id_ok;
   assign write_pop      = dispatch_write;
 
   // Dispatch a waiting write only into a cycle that no end can take
-  // end_write_soon covers an end of this cycle and hit_next a first-lookup hit
-  // of the next, so a new hit always finds the AW registers free of a post.
-  assign dispatch_write = ~write_empty & ~post_valid & write_room & ~end_write_soon & ~hit_next;
+  // end_write_soon covers every end that can write in this cycle. The post of
+  // the next cycle then finds the post skid free, whatever end it meets.
+  assign dispatch_write = ~write_empty & ~end_write_soon & ~post_skid_valid & ~post_head & id_ok;
 
   // Register the end copy and the write post stage
   logic       post_bypassed;
@@ -376,90 +374,111 @@ module dma_engine #(
     .count      (id_count)
   );
 
-  // Load the write address into the output or skid register
-  // A load goes to the output register when it is empty or sends this cycle,
-  // else to the skid. The skid is empty in any cycle with a load, because a
-  // bypass needs write_room and a post follows a dispatch that found no load,
-  // so the skid moves out only in a cycle without one. awready reaches the two
-  // valid bits and the selects of the output register.
-  logic        aw_load;
+  // Load the write address into the output register or a skid register
+  // An end that can write takes the output register whenever it is empty or
+  // sends in this cycle, so a hit is never held behind a queued write, and
+  // waits in the end skid otherwise. A post from the end queue takes the output
+  // register only in a cycle without such an end, and waits in the post skid
+  // otherwise. The order of bursts is free. A bypass needs an empty end skid
+  // and a dispatch an empty post skid, so neither skid is ever loaded twice.
+  // awready reaches the valid bits and the selects of the output register.
   logic        aw_out_free;
-  logic        aw_from_skid;
-  logic [4:0]  aw_id;
+  logic        aw_take_end_skid;
+  logic        aw_take_end;
+  logic        aw_take_post_skid;
+  logic        aw_take_post;
   logic        aw_clk;
-  logic        skid_clk;
-  logic [63:0] aw_addr;
-  logic [6:0]  aw_beats;
-  logic [4:0]  skid_id;
-  logic [63:0] skid_addr;
-  logic [6:0]  skid_beats;
-  logic        aw_pick_new;
-  logic        aw_hold;
+  logic        end_skid_clk;
+  logic        post_skid_clk;
+  logic [4:0]  end_skid_id;
+  logic [63:0] end_skid_addr;
+  logic [6:0]  end_skid_beats;
+  logic [4:0]  post_skid_id;
+  logic [63:0] post_skid_addr;
+  logic [6:0]  post_skid_beats;
+  logic [6:0]  end_beats;
 
-  assign post_head    = post_valid & ~post_bypassed;
-  assign aw_load      = bypass | post_head;
-  assign aw_id        = post_head ? id_head : id_next;
-  assign aw_addr      = post_head ? rd_host_addr : end_addr;
-  assign aw_beats     = post_head ? post_beats : beats_table[end_ctx[CTX_BITS-1:0]];
-  assign aw_out_free  = ~dma_awvalid | dma_awready;
-  assign aw_from_skid = aw_skid_valid & aw_out_free;
+  assign post_head         = post_valid & ~post_bypassed;
+  assign end_beats         = beats_table[end_ctx[CTX_BITS-1:0]];
+  assign aw_out_free       = ~dma_awvalid | dma_awready;
+  assign aw_take_end_skid  = aw_out_free & end_skid_valid;
+  assign aw_take_end       = aw_out_free & ~end_skid_valid & end_write_soon;
+  assign aw_take_post_skid = aw_out_free & ~end_skid_valid & ~end_write_soon & post_skid_valid;
+  assign aw_take_post      = aw_out_free & ~end_skid_valid & ~end_write_soon & ~post_skid_valid & post_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dma_awvalid   <= 1'b0;
-      aw_skid_valid <= 1'b0;
+      dma_awvalid     <= 1'b0;
+      end_skid_valid  <= 1'b0;
+      post_skid_valid <= 1'b0;
     end else begin
-      dma_awvalid   <= ~aw_out_free | aw_skid_valid | aw_load;
-      aw_skid_valid <= (aw_skid_valid & ~aw_out_free) | (aw_load & ~aw_out_free);
+      dma_awvalid     <= ~aw_out_free | end_skid_valid | bypass |
+                         (~end_write_soon & (post_skid_valid | post_head));
+      end_skid_valid  <= ~aw_out_free & (end_skid_valid | bypass);
+      post_skid_valid <= (post_skid_valid & ~aw_take_post_skid) | (post_head & ~aw_take_post);
     end
   end
 
   // Open the output gate on registered state alone
   // The gate's clock runs ahead of the registers, so awready would miss its
-  // enable. The gate opens whenever a load or the skid can reach the output
-  // register, and awready then picks between the new burst, the skid entry
-  // and the held burst.
+  // enable. The gate opens whenever a burst can reach the output register.
   clock_gate u_aw_gate (
     .clk         (clk),
-    .enable      (aw_skid_valid | ~dma_awvalid | post_head | end_write_soon),
+    .enable      (~dma_awvalid | end_skid_valid | end_write_soon | post_skid_valid | post_head),
     .test_enable (scan_en),
     .gated_clk   (aw_clk)
   );
 
   // Pick the address with one-hot selects
-  // The host address comes late from the context read, so it meets a single
-  // AND-OR whose selects come from registers and awready.
-  assign aw_pick_new = aw_out_free & ~aw_skid_valid;
-  assign aw_hold     = ~aw_out_free;
-
+  // The end and host addresses come late, so each meets a single AND-OR whose
+  // selects come from registers and awready.
   always_ff @(posedge aw_clk) begin
-    dma_awaddr <= ({64{aw_pick_new & post_head}} & rd_host_addr) |
-                  ({64{aw_pick_new & ~post_head}} & end_addr) |
-                  ({64{aw_from_skid}} & skid_addr) |
-                  ({64{aw_hold}} & dma_awaddr);
-    if (aw_from_skid) begin
-      dma_awid  <= {1'b0, skid_id};
-      dma_awlen <= {1'b0, skid_beats};
-    end else if (aw_pick_new) begin
-      dma_awid  <= {1'b0, aw_id};
-      dma_awlen <= {1'b0, aw_beats};
+    dma_awaddr <= ({64{aw_take_end_skid}} & end_skid_addr) |
+                  ({64{aw_take_end}} & end_addr) |
+                  ({64{aw_take_post_skid}} & post_skid_addr) |
+                  ({64{aw_take_post}} & rd_host_addr) |
+                  ({64{~aw_out_free}} & dma_awaddr);
+    if (aw_take_end_skid) begin
+      dma_awid  <= {1'b0, end_skid_id};
+      dma_awlen <= {1'b0, end_skid_beats};
+    end else if (aw_take_end) begin
+      dma_awid  <= {1'b0, id_next};
+      dma_awlen <= {1'b0, end_beats};
+    end else if (aw_take_post_skid) begin
+      dma_awid  <= {1'b0, post_skid_id};
+      dma_awlen <= {1'b0, post_skid_beats};
+    end else if (aw_take_post) begin
+      dma_awid  <= {1'b0, id_head};
+      dma_awlen <= {1'b0, post_beats};
     end
   end
 
-  // Open the skid gate while the output register holds a burst
-  // The skid takes a burst only when the output register is full, and the
-  // skid is read only while its valid bit is set.
-  clock_gate u_aw_skid_gate (
+  // Load each skid while it is empty and a burst of its kind can come
+  // A skid is read only while its valid bit is set.
+  clock_gate u_end_skid_gate (
     .clk         (clk),
-    .enable      (dma_awvalid & ~aw_skid_valid),
+    .enable      (dma_awvalid & ~end_skid_valid & end_write_soon),
     .test_enable (scan_en),
-    .gated_clk   (skid_clk)
+    .gated_clk   (end_skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    skid_id    <= aw_id;
-    skid_addr  <= aw_addr;
-    skid_beats <= aw_beats;
+  always_ff @(posedge end_skid_clk) begin
+    end_skid_id    <= id_next;
+    end_skid_addr  <= end_addr;
+    end_skid_beats <= end_beats;
+  end
+
+  clock_gate u_post_skid_gate (
+    .clk         (clk),
+    .enable      (~post_skid_valid & post_head),
+    .test_enable (scan_en),
+    .gated_clk   (post_skid_clk)
+  );
+
+  always_ff @(posedge post_skid_clk) begin
+    post_skid_id    <= id_head;
+    post_skid_addr  <= rd_host_addr;
+    post_skid_beats <= post_beats;
   end
 
   // Write the retire entry

@@ -33,7 +33,6 @@ module translation_unit #(
   output logic [3:0]   end_reason,
   output logic [63:0]  end_addr,
   output logic         end_write_soon,
-  output logic         hit_next,
 
   input  logic [5:0]   rd_ctx,
   output logic [7:0]   rd_queue,
@@ -254,7 +253,6 @@ module translation_unit #(
   logic [7:0]  s6_queue;
   logic [4:0]  s6_blocks;
   logic        s6_hit;
-  logic        s6_replay;
   logic        s6_check;
   logic [3:0]  s6_reason;
   logic        s6_park;
@@ -407,7 +405,6 @@ module translation_unit #(
     s6_queue       <= s5_queue;
     s6_blocks      <= s5_blocks;
     s6_hit         <= hit && (s5_check_reason == 4'd0);
-    s6_replay      <= s5_replay;
     s6_check       <= s5_check_reason != 4'd0;
     s6_reason      <= decide_reason;
     s6_mark_replay <= replay_mark;
@@ -463,11 +460,9 @@ module translation_unit #(
   assign end_reason = !s7_valid ? 4'd7 : !s7_hit ? s7_reason : region_hit ? 4'd0 : 4'd4;
   assign end_addr   = {12'b0, host_page, s7_offset, 5'b0};
 
-  // Tell the DMA engine of write ends early
-  // An end of this cycle can write only after a hit, and a first-lookup hit
-  // at E6 gives its end in the next cycle.
+  // Flag an end that can write from registers alone
+  // It is known before the region compare decides the write itself.
   assign end_write_soon = s7_valid && s7_hit;
-  assign hit_next       = s6_valid && s6_hit && !s6_replay;
 
   // Register the host page of a hit for its context
   // The write reaches every context, so it runs a cycle after E8 from

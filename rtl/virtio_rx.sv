@@ -409,7 +409,6 @@ module virtio_rx #(
   logic [5:0]   end_ctx;
   logic         end_write;
   logic         end_write_soon;
-  logic         hit_next;
   logic [3:0]   end_reason;
   logic [63:0]  end_addr;
   logic [5:0]   rd_ctx;
@@ -457,7 +456,6 @@ module virtio_rx #(
     .end_reason       (end_reason),
     .end_addr         (end_addr),
     .end_write_soon   (end_write_soon),
-    .hit_next         (hit_next),
     .rd_ctx           (rd_ctx),
     .rd_queue         (rd_queue),
     .rd_slot          (rd_slot),
@@ -516,7 +514,6 @@ module virtio_rx #(
     .end_reason        (end_reason),
     .end_addr          (end_addr),
     .end_write_soon    (end_write_soon),
-    .hit_next          (hit_next),
     .bind_valid        (bind_valid),
     .bind_ctx          (bind_ctx),
     .bind_pkt_len      (bind_pkt_len),
