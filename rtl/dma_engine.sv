@@ -393,9 +393,11 @@ module dma_engine #(
   logic [4:0]  end_skid_id;
   logic [63:0] end_skid_addr;
   logic [6:0]  end_skid_beats;
+  logic [5:0]  end_skid_ctx;
   logic [4:0]  post_skid_id;
   logic [63:0] post_skid_addr;
   logic [6:0]  post_skid_beats;
+  logic [5:0]  post_skid_ctx;
   logic [6:0]  end_beats;
 
   assign post_head         = post_valid & ~post_bypassed;
@@ -466,6 +468,7 @@ module dma_engine #(
     end_skid_id    <= id_next;
     end_skid_addr  <= end_addr;
     end_skid_beats <= end_beats;
+    end_skid_ctx   <= end_ctx;
   end
 
   clock_gate u_post_skid_gate (
@@ -479,6 +482,7 @@ module dma_engine #(
     post_skid_id    <= id_head;
     post_skid_addr  <= rd_host_addr;
     post_skid_beats <= post_beats;
+    post_skid_ctx   <= post_ctx;
   end
 
   // Write the retire entry
@@ -488,6 +492,27 @@ module dma_engine #(
   assign entry_slot   = rd_slot;
   assign entry_buf_id = rd_buf_id;
   assign entry_len    = rd_pkt_len;
+
+  // Register each burst that enters the AW output register
+  // The skids let a later burst reach the output register first, so the data
+  // channel takes its bursts in this order, which is the order of AW.
+  logic       aw_entered;
+  logic [5:0] aw_entered_ctx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_entered <= 1'b0;
+    end else begin
+      aw_entered <= aw_take_end_skid | (aw_take_end & bypass) | aw_take_post_skid | aw_take_post;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_entered_ctx <= ({6{aw_take_end_skid}} & end_skid_ctx) |
+                      ({6{aw_take_end}} & end_ctx) |
+                      ({6{aw_take_post_skid}} & post_skid_ctx) |
+                      ({6{aw_take_post}} & post_ctx);
+  end
 
   // Queue the burst for the data channel
   // The queue holds a burst of every context, so the data channel never
@@ -503,8 +528,8 @@ module dma_engine #(
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (post_valid),
-    .push_data (post_ctx[CTX_BITS-1:0]),
+    .push      (aw_entered),
+    .push_data (aw_entered_ctx[CTX_BITS-1:0]),
     .pop       (wdesc_pop),
     .head_data (wdesc_ctx),
     .empty     (wdesc_empty),
