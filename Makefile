@@ -284,6 +284,15 @@ lint:
 	@if grep '^%Warning-MULTIDRIVEN' $(LINT_LOG); then echo "lint: FAIL, registers driven from several clocks"; exit 1; fi
 	@echo "lint: PASS, no register driven from several clocks ($$(grep -c '^%Warning' $(LINT_LOG)) other lint warnings not judged)"
 
+# The bench with the checks that read the design's registers, and the directed runs of tests/inside
+INSIDE_RUNS := "+test=workload" "+test=records" "+test=drops" "+test=park_wrap" "+test=replay" "+test=offsets" \
+  "+test=resets" "+test=sync" "+test=control" "+test=early_free" "+test=stress +seed=1" "+test=stress +seed=2" \
+  "+test=w_rate" "+test=bready" "+test=hit_replay" "+test=aw_queue" "+test=replay_count"
+.PHONY: inside
+inside:
+	@echo "inside: the bench with tests/inside into $(BUILD)/tb_inside"
+	BENCH_INSIDE=1 BENCH_BUILD=$(BUILD)/tb_inside bash tb/run_bench.sh $(INSIDE_RUNS)
+
 # Function checks of the sign-off command
 function:
 	@echo "function: lock, design, bench, coverage and mutants into $(BUILD)/signoff_function"
@@ -390,7 +399,7 @@ signoff: views
 # The function checks need no layout, so they run beside the layout steps, which stop at the first failure.
 # Their cores and the flow's together fill the machine's 15.
 CI_FUNCTION_CORES ?= 7
-CI_LAYOUT_STEPS := lint synth route check-floorplan check-outline early flow-gate equiv
+CI_LAYOUT_STEPS := lint synth route check-floorplan check-outline early flow-gate equiv inside
 ci:
 	@mkdir -p $(BUILD)
 	@echo "ci: tools"

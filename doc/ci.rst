@@ -26,6 +26,9 @@ Step                   What passes
 ``early``              the sign-off command's early run on the placed DEF
 ``flow-gate``          the routed design's report held to the bars below, less the pending rows
 ``equiv``              the routed netlist proved equal to the RTL
+``inside``             the testbench built with the checks that read the design's registers, its
+                       12 runs and the directed runs ``w_rate``, ``bready``, ``hit_replay``,
+                       ``aw_queue`` and ``replay_count`` of ``tests/inside``
 =====================  ============================================================================
 
 ``make signoff`` builds the block to GDS and its hand-off views, runs the whole sign-off command

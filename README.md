@@ -132,9 +132,10 @@ runs each step. The repository copies no kit file; the flow reads the kit where 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the lint, synthesis, the flow through detailed routing, the floorplan check, the early sign-off run on the placed design, the flow gate and equivalence ([doc/ci.rst](doc/ci.rst)) |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutant checks, the lint, synthesis, the flow through detailed routing, the floorplan check, the early sign-off run on the placed design, the flow gate, equivalence and `make inside` ([doc/ci.rst](doc/ci.rst)) |
 | `tb/run_bench.sh` | builds the testbench and runs its 12 runs |
-| `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select, each context's host page, each queue's done flags) and the directed run `+test=replay_count`, from tests/inside; `tests/inside/run_mutant.sh NAME DIR` runs it on RTL with one of two sign-off survivors; the sign-off bench reaches no signal inside the design |
+| `make inside` | `BENCH_INSIDE=1 tb/run_bench.sh` with the 12 runs and the five directed runs of tests/inside, in `build/virtio_rx/tb_inside` |
+| `BENCH_INSIDE=1 tb/run_bench.sh` | the same with the checks that read the design's registers (the line ring's select, each context's host page, each queue's done flags) and the directed runs `+test=replay_count`, `+test=w_rate` (a W beat every cycle once bursts are staged), `+test=bready` (`dma_bready` high while `used_ready` is) and `+test=hit_replay` (hit latency while replays end), from tests/inside; `tests/inside/run_mutant.sh NAME DIR` runs it on RTL with one of two sign-off survivors; the sign-off bench reaches no signal inside the design |
 | `make synth`, `make floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage; each stage restarts only when the content of its inputs changed |
 | `make views`, `make views-b0` | hand-off views of A0 (`build/virtio_rx/views`) and B0 (`build/virtio_rx/b0_views`): GDS, LEF with the reserved M7 tracks open, Liberty at the slow and fast corners, netlist, SPEF at both corners, SDC of each mode; none is committed, so rebuild them with these targets after `make signoff` or the flow |
 | `make lint` | the linter on `rtl/*.sv`: fails on a register driven from blocks on different clocks |
