@@ -11,6 +11,10 @@ naive, as listed in *Model counterexamples*.
 Rows G1 to G9 are a review of the clock gating of release 1.2 (plan, section Clock gating,
 and the RTL of commits ``338b7f7`` and ``6d8e46b``), made once by a reviewer who had no part in
 it, by reading the RTL, the plan and the bench, with lint and parse runs and no simulation.
+Rows W1 to W5 are the write path of release 1.3 (plan, section Write path): W1 to W3 are faults
+seen at the ports of the RTL of commit ``f261af5``, W4 is the finding of a review of the
+first repair (commit ``634492f``), made once by a reviewer who had no part in it, by reading the
+RTL and by simulation, and W5 is a fault of the second repair that the run written for W4 showed.
 Every fix is part of the *virtio_rx interface* and the *virtio_rx design plan*.
 
 The last column says where each fix is checked.
@@ -189,6 +193,31 @@ each run.
      - low
      - None: the project's macro models in ``sim/``, which the sign-off configuration names for its simulations, update the output only in a cycle with ``ce_in`` high. The macro's own views were not read for this.
      - bench and sign-off gatesim with the models in ``sim/``
+   * - W1
+     - With the stream always valid and a buffer for every packet, W carried ten beats and an idle cycle for 512-byte bursts and three beats in four cycles for 96-byte ones, so the workload read 908 beats per 1,000 cycles. A line held one of four places in the line store from its staging read until its second beat loaded an output slot, about nine cycles.
+     - high
+     - The line store holds eight lines, with a copy of the one-hot beat pick for each 16-bit group of the beat.
+     - ``test=w_rate`` (inside checks), ``test=workload``
+   * - W2
+     - Short hits on 16 queues with write responses out of order, ``used_ready`` high: ``dma_bready`` fell for runs of up to 5 cycles. Two responses had places, and a completion that waited for its buffer-store write held retirement's register.
+     - medium
+     - A spill queue of 32 places behind the two head registers holds every response that can be owed, so ``dma_bready`` never falls after reset.
+     - ``test=bready`` (inside checks)
+   * - W3
+     - Twelve replays end on consecutive cycles while new packets hit: a new hit waited 12 to 19 edges for AW, behind queued replays that left one every second cycle.
+     - high
+     - An end that can write takes the AW output register when it is empty or sends, or the end skid, ahead of queued writes.
+     - ``test=hit_replay`` (inside checks)
+   * - W4
+     - First repair of W3: with 64-byte hits back to back, a write queued while ``dma_awready`` was low never left the end queue until the stream stopped (4,058 cycles in a run), and a SYNC written meanwhile waited as long.
+     - high
+     - The end queue posts through a post skid of its own and needs only a cycle with no end that can write, so it moves one write in four cycles under that stream.
+     - ``test=aw_queue`` (inside checks)
+   * - W5
+     - Second repair (commit ``bb19204``): a hit took the AW output register while a post waited in the post skid, but W beats still followed the order of posts, so a packet's data went out under another packet's AW (``test=aw_queue``, host memory and used records from cycle 3765).
+     - high
+     - The W descriptor queue is pushed as each burst enters the AW output register, so W follows AW by construction.
+     - ``test=aw_queue`` (inside checks), and the bench's data checks in every run
 
 Known misses
 ------------

@@ -36,8 +36,8 @@ The beats are written to staging while the bound buffer's guest address enters t
 translation pipeline.
 On a hit the DMA engine issues the packet's burst and reads the W beats from staging as
 they arrive.
-When the last W beat is accepted the packet moves to a retire entry, indexed by its AXI
-ID, and its context is freed.
+When its burst is posted the packet takes a retire entry, indexed by its AXI ID, and its
+context is freed once the last W beat is accepted.
 The write response marks the buffer slot done, and retirement issues used records from
 the slots in each queue's buffer order.
 
@@ -103,7 +103,7 @@ Units
      - 1 x 64x64
    * - ``dma_engine``
      - ``u_dma_engine``
-     - AW register and end queue, W streaming from staging, write responses, block freeing
+     - AW output and skid registers, end queue, W streaming from an eight-line store, write response buffer, block freeing
      -
    * - ``retire``
      - ``u_retire``
@@ -220,6 +220,42 @@ Every staging macro has its own duplicated address, write enable and data regist
 outputs are registered in the channel in front of it, and the read mux is two
 registered stages.
 The extra mux stages follow *How to solve FPGA place-and-route congestion*, section 3.
+
+Write path
+----------
+
+The AW output register has two skid registers behind it, one for ends from the translation
+unit and one for writes posted from the end queue.
+An end that can write takes the output register whenever it is empty or sends in the same
+cycle, and the end skid otherwise, so a hit is never held behind a queued write such as a
+replay.
+An end that finds the end skid full waits in the end queue.
+The queue dispatches only into a cycle with no end that can write and with the post skid
+free, and its post takes the output register in a cycle without such an end, or the post
+skid.
+With 64-byte hits back to back the queue still moves one write in four cycles.
+The order of bursts between packets is free, so an end that bypasses the queue may go
+ahead of older writes.
+A SYNC counts the ends given before it, and such an end counts only when it came in the
+SYNC's own cycle, because it is newer than every write that waits.
+Since the skids let a burst reach the output register ahead of one posted before it, the data
+channel takes its bursts in the order in which they enter the output register, which is the
+order of AW, and not in the order of their posts.
+
+W beats are read from staging ahead of the data channel into a line store.
+A line keeps its place from its staging read until its second beat has loaded an output
+slot, about nine cycles with the read latency of five.
+The store therefore holds eight lines, which keeps W at one beat a cycle while beats are
+staged, also for bursts that end on a line of one beat.
+Each 16-bit group of the beat multiplexer has its own copy of the one-hot line and half
+select, so a select register drives 16 data bits (*How to solve FPGA place-and-route
+congestion*, section 1).
+
+Write responses reach retirement through two head registers, which keep the retire entry
+read on a short path, and wait in a spill queue of 32 places while those are full.
+A retire entry's ID returns only when retirement takes its response, so the queue has a
+place for every response that can be owed, and ``dma_bready`` stays high from the end of
+reset.
 
 Memories
 --------
@@ -828,20 +864,20 @@ The sign-off run fits about 110,000 synthesised cells on this machine, so the
 datapath and the translation unit were reworked for size with no change of function, and
 the context count came down to 32.
 
-The count was then measured on the frozen RTL from 16 to 32, by synthesis and by two bench
-runs at each setting (*Sizing: context count and the instances that the flow adds*).
-The workload must reach 990 beats per 1,000 cycles.
+The count is measured on the RTL of commit ``f0695e2`` from 16 to 32, by synthesis and by two
+bench runs at each setting (*Sizing: context count and the instances that the flow adds*).
+The workload, with a buffer for every streamed packet, must reach 990 beats per 1,000 cycles.
 The sizing run parks 16 contexts and streams back-to-back 64-byte packets, which must
 move one beat per cycle.
 
 =============  ======  ===============  ========  ===============  ==========
 NUM_CONTEXTS   cells   cell area (um²)  workload  64 B, 16 parked  holds both
 =============  ======  ===============  ========  ===============  ==========
-16             86,813  14,239.1         0         0                no
-20             88,936  14,673.4         989       334              no
-24             91,046  15,067.2         992       680              no
-28             92,463  15,440.7         1,000     1,000            yes
-32             94,481  15,838.4         1,000     1,000            yes
+16             84,120  14,568.1         0         0                no
+20             86,415  15,012.7         997       334              no
+24             88,276  15,396.0         1,000     680              no
+28             90,958  15,843.9         1,000     1,000            yes
+32             93,045  16,239.6         1,000     1,000            yes
 =============  ======  ===============  ========  ===============  ==========
 
 Rates are in beats per 1,000 cycles, and the cell area leaves out the macros.
@@ -850,12 +886,11 @@ until it is freed after its last W beat.
 Such packets arrive every two cycles, so 12 contexts are in flight, and with 16 parked the
 engine needs 28.
 The workload mixes longer packets, which need fewer contexts per beat, so it already passes
-at 24.
+at 20.
 
-28 is the smallest setting that holds both figures, and the block is built with it from
-release 1.2 on.
-Releases 1.0 and 1.1 were built with 32, which leaves four contexts spare and costs 2,018
-synthesized cells (2.1%).
+28 is the smallest setting that holds both figures, and the block is built with it.
+Releases 1.0 and 1.1 were built with 32, which leaves four contexts spare and costs 2,087
+synthesized cells (2.3%) on the RTL of commit ``f0695e2``.
 
 =================  ======================================================================
 value              reason

@@ -7,8 +7,38 @@ cycles and a packet arrives every two cycles. This record measures the choice in
 synthesis and the bench at 16 to 32 contexts on the RTL of commit ``4cd6837``, and counts what
 the layout flow added to the synthesized netlist of r22. No layout was made at another setting.
 
-Context count
--------------
+Context count with a buffer for every streamed packet
+-----------------------------------------------------
+
+The workload run of the locked testbench changed after the measurement below: it parks its 16
+heads on queues 32 to 47 and streams to queues 0 to 31, so that every streamed packet finds a
+buffer, and it fails on any packet discarded for no buffer in its window. The earlier run
+parked its heads on queues 0 to 15 of the streamed 32, so about 40% of its packets found no
+buffer and were discarded; their beats counted without loading the write path. With every
+packet written, the RTL of commit ``f261af5`` read 908, because the write data channel carried
+less than one beat a cycle (run record *r38 to r40: the write path*).
+
+The measurement was made again on the RTL of commit ``f0695e2`` with the same script::
+
+  python3 scripts/sizing_contexts.py --commit f0695e2 --threads 3 --jobs 3 --work DIR
+
+=============  ======  ======  ===============  ========  =================  =================  ==========
+NUM_CONTEXTS   cells   flops   cell area (um²)  workload  64 B, 16 parked    64 B packets       holds both
+=============  ======  ======  ===============  ========  =================  =================  ==========
+16             84,120  30,117  14,568.1         0         0                  0                  no
+20             86,415  31,065  15,012.7         997       334                167                no
+24             88,276  31,877  15,396.0         1,000     680                340                no
+28             90,958  32,760  15,843.9         1,000     1,000              500                yes
+32             93,045  33,572  16,239.6         1,000     1,000              500                yes
+=============  ======  ======  ===============  ========  =================  =================  ==========
+
+The netlist at 28 is the one that r40 lays out (90,958 cells). 28 stays the smallest setting
+that holds both figures. The workload passes from 20 on, and the 64-byte run is the one that
+sets the count. The same script on the RTL of commits ``634492f`` and ``bb19204``, the two
+repairs before it, gave the same rates at every setting.
+
+Context count on the earlier workload run
+-----------------------------------------
 
 You run the measurement with::
 
