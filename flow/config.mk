@@ -112,9 +112,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-# Clock nets whose sinks see more than this at global route get the strongest buffer as their driver
+# Clock nets whose sinks see more than this at global route get the strongest buffer, or the stronger clock gate,
+# as their driver
 export CLOCK_SLOW_SLEW_PS = 75
 export CLOCK_STRONG_BUFFER = BUFx24_ASAP7_75t_L
+export CLOCK_STRONG_GATE = ICGx4_ASAP7_75t_L
 # Detailed routing follows the guides of OpenROAD's global route (flow/global_route_guides.tcl), written by the
 # make rule between the global and detailed route stages; this stage's own incremental route ends with gcell
 # edges over the adjusted capacity (tools/README.rst), OpenROAD's with none on r30's placement.

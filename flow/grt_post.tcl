@@ -17,9 +17,12 @@ set_case_analysis 0 $test_controls
 
 # Give clock nets whose sinks see a slow edge the strongest driver
 # Long clock wires read up to twice their placement estimate here, and the clock limit is 90 ps. A stronger
-# driver moves the clock edge by a few picoseconds, where a new buffer would move it by a whole stage.
+# driver moves the clock edge by a few picoseconds, where a new buffer would move it by a whole stage. A clock
+# gate that drives its registers straight takes the stronger gate, since its branch has no buffer: r40's
+# discard entries, 21 registers on one ICGx2, reached 65 ps at TT against sign-off's 60.
 estimate_parasitics -global_routing
 set strongest [[ord::get_db] findMaster $::env(CLOCK_STRONG_BUFFER)]
+set strong_gate [[ord::get_db] findMaster $::env(CLOCK_STRONG_GATE)]
 set upsized 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -39,13 +42,20 @@ foreach net [$block getNets] {
     }
   }
   # Upsize leaf drivers only, since a stronger driver higher up moves a whole subtree ahead of its siblings
-  if {!$leaf || $driver eq "" || $worst <= $::env(CLOCK_SLOW_SLEW_PS) || ![string match BUF* [[$driver getMaster] getName]]
-      || [$driver getMaster] eq $strongest} {
+  if {!$leaf || $driver eq "" || $worst <= $::env(CLOCK_SLOW_SLEW_PS)} {
     continue
   }
-  puts [format "grt_post: %s driver %s from %s, worst transition %.1f ps" [$net getName] [$driver getName] \
-    [[$driver getMaster] getName] $worst]
-  $driver swapMaster $strongest
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master] && [$driver getMaster] ne $strongest} {
+    set stronger $strongest
+  } elseif {[string match ICG* $master] && [$driver getMaster] ne $strong_gate} {
+    set stronger $strong_gate
+  } else {
+    continue
+  }
+  puts [format "grt_post: %s driver %s from %s to %s, worst transition %.1f ps" [$net getName] [$driver getName] \
+    $master [$stronger getName] $worst]
+  $driver swapMaster $stronger
   incr upsized
 }
 puts "grt_post: $upsized clock drivers upsized"
