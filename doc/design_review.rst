@@ -432,3 +432,27 @@ A mutant of the same compare on queue 14, which the bench uses, failed 8 of 12 r
 checks as well.
 The sign-off mutants check still counts both as survivors, since it runs the locked bench
 without the inside checks.
+
+Mutant survivors of the write path
+----------------------------------
+
+The sign-off mutants check of r40 (commit ``f0695e2``) caught 27 of 30 mutants over all modules and
+19 of 20 in control logic, and left three survivors: ``~sweep_last`` (as above), and two draws
+that are new with the write path's netlist.
+
+- Survivor 7 inverts the reset of the host page write (``host_valid``), so that no context's host
+  page is written out of reset. Only a write posted from the end queue reads the host page from
+  the context, and the sign-off bench's runs hardly queue a write. ``tests/inside/run_mutant.sh
+  host_valid_reset`` caught it: ``test=aw_queue`` and one more run failed, with used records naming
+  bursts that were never written.
+- Survivor 100 holds ``~end_write_soon`` at 1 in the next value of ``dma_awvalid``, so that a post
+  due in a cycle with a flagged end that does not write shows an AW for a burst that does not
+  exist. ``test=aw_queue`` now clears the regions of devices 4, 7, 10 and 13 after its warm-up,
+  so that about a third of its stream hits the IOTLB and ends with no region while queued writes
+  post, and it fails unless such an end meets a post due at AW at least once.
+  On the RTL of commit ``54862c7`` with the draw applied, ``tests/inside/run_mutant.sh awvalid_end_soon``
+  failed that run (16 of 17 passed): an AXI ID reused before its response and packets' data under
+  other queues' records. On the RTL as it stands, the run passed with 432 packets ended with no
+  region and one such meeting, so it reaches the case only barely.
+
+Both stay survivors in the sign-off figure, which runs the locked bench without the inside checks.

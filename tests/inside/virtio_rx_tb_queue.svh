@@ -35,6 +35,18 @@
     end
   end
 
+  // Count the IOTLB hits without a bypass that meet a post due at AW
+  // Such an end loads its address into the output register, but dma_awvalid
+  // must stay low for it while the post waits in the post skid.
+  longint aw_queue_end_meets_post = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && aw_queue_watch && dut.u_dma_engine.end_write_soon && !dut.u_dma_engine.bypass &&
+        (dut.u_dma_engine.post_head || dut.u_dma_engine.post_skid_valid) && dut.u_dma_engine.aw_out_free &&
+        !dut.u_dma_engine.end_skid_valid)
+      aw_queue_end_meets_post++;
+  end
+
   function automatic int aw_queue_at_aw();
     int count;
     count = 0;
@@ -42,7 +54,7 @@
     return count;
   endfunction
 
-  // Queued writes and a SYNC while 64-byte hits run back to back
+  // Queued writes and a SYNC while 64-byte packets run back to back
   task automatic run_aw_queue();
     logic [127:0] record;
     logic [39:0] gpa;
@@ -52,6 +64,7 @@
     logic [31:0] discards_end;
     logic [31:0] stream_seed;
     int queued;
+    int no_region_start;
     longint sync_written;
     longint sync_done;
     longint stop;
@@ -70,6 +83,12 @@
     aw_queue_feed = 1'b0;
     wait_drained(50);
     $display("run aw_queue: warm-up done at cycle %0d, %0d packets", cycle, first_beats);
+
+    // Clear the regions of devices 4, 7, 10 and 13
+    // Their packets still hit the IOTLB but end with no region, so about every
+    // third packet of the stream ends without a write while queued posts drain.
+    for (int dev = 4; dev < 16; dev += 3) write_region_pair(6'(dev), 0, 128'd0, 128'd0);
+    no_region_start = reason_count[4];
 
     // Look up the host address of each held-back packet
     // Packet i goes to queue i mod 2 and binds the (i / 2)-th record outstanding on that queue.
@@ -169,6 +188,8 @@
              sync_written, sync_done, stop);
     $display("run aw_queue: hit_to_dma_cycles at most %0d over %0d stream hits, %0d packets without a buffer in the stream",
              hit_latency_max, hit_latency_count, discards_end - discards_start);
+    $display("run aw_queue: %0d packets ended with no region, %0d IOTLB hits without a bypass met a post due at AW",
+             reason_count[4] - no_region_start, aw_queue_end_meets_post);
 
     // Judge the held-back bursts
     // The specification sets no bound on a queued write. 200 cycles is the run's own bound, far above
@@ -191,6 +212,8 @@
     if (!packet_first_cycle.exists(stream_seed) || packet_first_cycle[stream_seed] + 5 < aw_queue_release)
       fail("aw_queue: the stream's first hit came while dma_awready was low in the cycles before its AW was due");
     if (hit_latency_count == 0) fail("aw_queue: no stream hit was measured");
+    if (reason_count[4] == no_region_start) fail("aw_queue: no packet of the stream ended with no region");
+    if (aw_queue_end_meets_post == 0) fail("aw_queue: no IOTLB hit without a bypass met a post due at AW");
     if (hit_latency_max > 8)
       fail($sformatf("aw_queue: hit_to_dma_cycles %0d above 8 for the stream's hits", hit_latency_max));
     record_auto = 1'b0;
