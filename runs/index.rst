@@ -442,6 +442,56 @@ A run that decided something has a record in this folder.
      - 0
      - 20,196
      - :doc:`r32_r35_clock_gating`
+   * - r38
+     - write path, first repair (commit 634492f)
+     - detailed route; its sign-off was stopped after eight checks
+     - +18.3 (route report)
+     - 0
+     - +10.5 (route report)
+     - not read
+     - 0
+     - not read
+     - :doc:`r38_r42_write_path`
+   * - r39
+     - queued writes through a post skid (commit bb19204)
+     - detailed route
+     - +22.5 (route report)
+     - 0
+     - +12.7 (route report)
+     - not read
+     - not read
+     - not read
+     - :doc:`r38_r42_write_path`
+   * - r40
+     - W in AW order (commit f0695e2)
+     - final GDS, whole sign-off of A0 (clocks failed); B0 stopped
+     - +19.6
+     - 0
+     - +12.1
+     - not read
+     - 0
+     - not read
+     - :doc:`r38_r42_write_path`
+   * - r41
+     - as r40; the stronger clock gate (commit cf8864c)
+     - final GDS; sign-off cut off with its machine after eleven checks
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`r38_r42_write_path`
+   * - r42
+     - as r41 (commit 54862c7)
+     - final GDS, whole sign-off of A0 and B0 (record)
+     - +25.6
+     - 0
+     - +12.6
+     - 0 in the guides
+     - 0
+     - 21,185
+     - :doc:`r38_r42_write_path`
 
 The context count from 16 to 32 and the instances that the flow adds to the synthesized netlist
 of r22 are measured in :doc:`sizing_contexts`, and the B0 ECO's rounds on the final layout are

@@ -16,7 +16,7 @@ buffer, and it fails on any packet discarded for no buffer in its window. The ea
 parked its heads on queues 0 to 15 of the streamed 32, so about 40% of its packets found no
 buffer and were discarded; their beats counted without loading the write path. With every
 packet written, the RTL of commit ``f261af5`` read 908, because the write data channel carried
-less than one beat a cycle (run record *r38 to r40: the write path*).
+less than one beat a cycle (run record *r38 to r42: the write path*).
 
 The measurement was made again on the RTL of commit ``f0695e2`` with the same script::
 
@@ -32,7 +32,7 @@ NUM_CONTEXTS   cells   flops   cell area (um²)  workload  64 B, 16 parked    64
 32             93,045  33,572  16,239.6         1,000     1,000              500                yes
 =============  ======  ======  ===============  ========  =================  =================  ==========
 
-The netlist at 28 is the one that r40 lays out (90,958 cells). 28 stays the smallest setting
+The netlist at 28 is the one that r40 and r42 lay out (90,958 cells in synthesis). 28 stays the smallest setting
 that holds both figures. The workload passes from 20 on, and the 64-byte run is the one that
 sets the count. The same script on the RTL of commits ``634492f`` and ``bb19204``, the two
 repairs before it, gave the same rates at every setting.
