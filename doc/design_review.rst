@@ -436,9 +436,10 @@ without the inside checks.
 Mutant survivors of the write path
 ----------------------------------
 
-The sign-off mutants check of r40 (commit ``f0695e2``) caught 27 of 30 mutants over all modules and
-19 of 20 in control logic, and left three survivors: ``~sweep_last`` (as above), and two draws
-that are new with the write path's netlist.
+The sign-off mutants checks of r40 (commit ``f0695e2``) and r42 (commit ``54862c7``) each caught
+27 of 30 mutants over all modules and 19 of 20 in control logic, and left the same four survivors:
+``~sweep_last`` and context 16's host gate compare (as above), and two draws that are new with the
+write path's netlist.
 
 - Survivor 7 inverts the reset of the host page write (``host_valid``), so that no context's host
   page is written out of reset. Only a write posted from the end queue reads the host page from

@@ -10,6 +10,8 @@ These notes give what you need to place, connect and time either revision.
 The port behaviour is in the *virtio_rx interface*, and the derivation of every budget
 here is in the *virtio_rx design plan*.
 
+The block's current layout is that of run r42 (section The layout of run r42), and a figure
+measured on it names r42.
 The views of release 1.1 come from the layout of run r31, which the clean ``make signoff`` of
 commit ``61751ce`` built; the run is recorded in ``runs/r31_clock_balance_and_guides.rst``.
 The release ``make signoff`` of commit ``5dba1c9`` (release 1.1, handed over as commit ``8ea47a3``, recorded in
@@ -25,41 +27,51 @@ The other figures come from run r22, the layout of the RTL of commit ``7ddf93f``
 commit ``c6aa368``, and say so; the outline, pins, budgets, grid and modes did not change
 after it, while cells, wires and tree did.
 
-Release 1.2
------------
+The layout of run r42
+---------------------
 
-Release 1.2 is a drop-in replacement for release 1.1: the die, the core rows and every pin's
-layer, position and size equal release 1.1's final DEF, which ``make check-outline`` compares
-against ``runs/release_1_1_outline.txt`` (it passed on the A0 and B0 DEFs of run r37).
-The release ``make signoff`` of commit ``b53eb5f`` (``runs/release_1_2.rst``) rebuilt r37's
-A0 and B0 DEFs byte for byte and passed the release bars in both revisions; the figures below
-are r37's, which that run read again.
+The block's current layout is that of run r42, the clean ``make signoff`` of commit
+``54862c7`` (``runs/r38_r42_write_path.rst``).
+It carries the repaired write path of the DMA engine (*virtio_rx design plan*, *Write path*) and
+is not a release: no run under the release bars was made of it.
+It replaces release 1.2 in the same slot: the die, the core rows and every pin's layer, position
+and size equal release 1.1's final DEF, which ``make check-outline`` compares against
+``runs/release_1_1_outline.txt`` (it passed on the A0 and B0 DEFs of r42).
 The clocks, resets, modes, port budgets, grid, scan chains' ports and the reserved M7 tracks do
 not change, and nothing changes at the pins.
-What changes for the tile is in the timing and power views and the GDS: ``NUM_CONTEXTS`` is 28
-in place of 32, and the registers that release 1.1 clocked in every cycle sit behind clock gates
-enabled by their load conditions (*virtio_rx design plan*, *Clock gating*).
+The ports behave as the *virtio_rx interface* now says: ``dma_bready`` stays high while
+``used_ready`` is, W carries a beat in every cycle while beats are staged, and at most 32 bursts
+are outstanding (``dma_awid[5]`` is always 0).
 Take the new Liberty and SPEF views of both corners, the netlist, LEF and GDS, and time the tile
 again with them; the LEF's pins and obstructions are as before.
 
 ===============================================  =================  =================
-figure (A0, sign-off)                            release 1.1 (r31)  release 1.2 (r37)
+figure (A0, sign-off)                            release 1.2 (r37)  r42
 ===============================================  =================  =================
-power in the workload at TT                      216.4 mW           190.5 mW
-standard-cell power in that workload             52.73 mW           26.80 mW
-standard-cell area without fill, decap, taps     21,184.2 um²       20,195.5 um²
-static IR drop, VDD and VSS                      1.63%, 2.61%       1.42%, 2.43%
-setup WNS at SS                                  +11.6 ps           +17.9 ps
-hold WNS at FF                                   +10.9 ps           +12.7 ps
-port registers from clk's mean arrival at SS     22.8 ps            29.3 ps (limit 32)
-mean insertion, clk less ctrl_clk, SS and FF     -0.0, -2.0 ps      1.5, -1.1 ps
+power in the workload at TT                      190.5 mW           195.0 mW
+standard-cell power in that workload             26.80 mW           31.33 mW
+standard-cell area without fill, decap, taps     20,195.5 um²       21,185.5 um²
+static IR drop, VDD and VSS                      1.42%, 2.43%       1.40%, 2.47%
+setup WNS at SS                                  +17.9 ps           +25.6 ps
+hold WNS at FF                                   +12.7 ps           +12.6 ps
+port registers from clk's mean arrival at SS     29.3 ps            25.3 ps (limit 32)
+mean insertion, clk less ctrl_clk, SS and FF     1.5, -1.1 ps       -0.2, -2.3 ps
 ===============================================  =================  =================
 
-The port registers stand further from clk's mean than in release 1.1, since the gated branches
-move the mean; the budgets count from the reference register that the constraints name, so the
-tile's view of each port's timing is in the new Liberty views.
+The workload run that gives the power now writes every packet; the run that measured r37
+discarded about 40% of its packets unwritten, so part of the rise is the measurement's.
+The slow Liberty view of r42 asks more hold at ``rx_axis_tvalid`` and gives ``dma_wdata[255]``
+an earlier output than the block, by more than the read-back's tolerance (Read-back of the
+views); both are pessimistic for the tile.
+
 The sections below give release 1.1's figures where they name release 1.1 or r31, and were not
-measured again on release 1.2 unless they name r37.
+measured again on r42 unless they name r42.
+
+Release 1.2 (the layout of run r37, RTL of commit ``321463e``) set ``NUM_CONTEXTS`` to 28 and put
+the registers that release 1.1 clocked in every cycle behind clock gates enabled by their load
+conditions (*virtio_rx design plan*, *Clock gating*); the release ``make signoff`` of commit
+``b53eb5f`` (``runs/release_1_2.rst``) rebuilt r37's A0 and B0 DEFs byte for byte and passed the
+release bars in both revisions.
 
 Views
 -----
@@ -184,7 +196,22 @@ B0's read-back gives the same differences to 0.1 ps.
 The LEF leaves each reserved M7 track open over at least 86.8% of the block's height, as on r22.
 The read-back times six ports only, so its pass does not rule out a larger difference at another
 port.
-``signoff/pending`` is empty at commit ``5dba1c9``.
+``signoff/pending`` was empty at commit ``5dba1c9``.
+
+The views of r42 fail the read-back at SS on the same two figures, 7 of 8 views passing in
+``make check-views`` and ``make check-views-b0`` of r42's clean ``make signoff``.
+The SS view asks 262.2 ps of hold at ``rx_axis_tvalid`` where the block needs 255.4 ps (6.8 ps
+apart), and gives ``dma_wdata[255]`` its early output at 445.8 ps against the block's 452.9 ps
+(7.1 ps before it); both are pessimistic for the tile by these amounts, and B0's views give the
+same figures.
+The port's worst hold path, timed in both timers on r42's views (``scripts/port_hold_path.tcl``,
+as ``make hold-trace`` runs it), parts only at its last cell, the AO332x1 ``_142914_`` into
+``u_buffer_store.g_macro[0].mem_addr[3]`` with 0.50 fF of load, below the first load of its
+tables: the router's early arrival is 146.35 ps, through the A2 input, and the read-back's timer's
+152.53 ps, through C2. It is the pattern of release 1.0, the router's early delay of small-load
+arcs. The early output was not traced on r42.
+Both rows stand in ``signoff/pending``.
+The fast views pass, with every figure of the six ports within 3.6 ps.
 
 B0's views read back as A0's do once the check takes B0's hold uncertainty of 10 ps.
 B0's SDC gives 5 ps a clock and then 10 ps on all clocks, and the read-back of that clean run
@@ -392,15 +419,15 @@ to these bump points share the 3%.
 ==============  =====================  ================================
 rail            block's own drop       left for the tile at the bumps
 ==============  =====================  ================================
-VDD             1.63% (11.4 mV)        1.37%
-VSS             2.61% (18.3 mV)        0.39%
+VDD             1.40% (9.8 mV)         1.60%
+VSS             2.47% (17.3 mV)        0.53%
 ==============  =====================  ================================
 
-The drops are those of A0's sign-off run in r31's clean ``make signoff`` (release 1.1, the
-layout of r31), on its workload at TT, where the block draws 216.4 mW (r22: 1.57% and 2.67%).
+The drops are those of A0's sign-off run in r42's clean ``make signoff``, on its workload at TT,
+where the block draws 195.0 mW (release 1.1, r31: 1.63% and 2.61% at 216.4 mW).
 B0's sign-off run in the same ``make signoff`` reads the same drops.
-VSS is worst at the request queue's register file, VDD at a clock buffer of the region table's
-north-east macro (x 306.6 um, y 228.2 um).
+VSS is worst at the request queue's register file, VDD at a clock buffer of a macro along the
+north edge (x 158.6 um, y 230.9 um).
 The VSS share left for the tile is small, so feed VSS to this block from bumps with
 little grid between them and the points above.
 The analysis adds 3 mW to each 256x128 and 64x256 macro and 1 mW to the 64x64, on top of
@@ -526,7 +553,12 @@ worst hold, FF, 10 ps uncertainty              +5.9 ps
 B0 netlist against A0's (``make b0-equiv``)    EQUIVALENT, register by register
 =============================================  =============================================
 
-The figures are those of release 1.1, the layout of r31: B0's sign-off run in r31's clean
+On r42 the same ECO changed 167 of 126,022 instances (0.13%: 106 added, 61 resized, none moved),
+with 6.2 um² of added hold buffers; B0's sign-off run gave a worst data transition of 99.8 ps at SS,
+setup +26.5 ps at SS and hold +7.6 ps at FF with 10 ps uncertainty (SIGNOFF PASS,
+``runs/r42_b0_excerpt.txt``), and ``make b0-equiv`` EQUIVALENT.
+
+The table's figures are those of release 1.1, the layout of r31: B0's sign-off run in r31's clean
 ``make signoff`` (``signoff run signoff/virtio_rx_b0.toml -j 12 --record``, SIGNOFF PASS, its
 frozen check among the passes, ``runs/signoff_b0_excerpt.txt``) and the own checks of the same
 ``make signoff``; ``runs/r31_clock_balance_and_guides.rst`` gives the ECO's rounds.

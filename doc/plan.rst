@@ -17,8 +17,7 @@ The block is one flat level built in ASAP7 at 1.5625 GHz (640 ps) at the SS corn
 (0.63 V, 100 C), with 22 SRAM macros.
 The requirements estimated about 80,000 placed instances.
 Measured at 32 contexts, the layout of r22 holds 133,203 cells and macros and 15,659 taps; at
-28 contexts, release 1.2's layout (r37) holds 124,721 and the same taps (section Sizing
-parameter).
+28 contexts, the layout of r42 holds 126,022 and the same taps (section Sizing parameter).
 It has no hardened level inside it, so it is timed flat in one run, and timing across a
 hierarchy of levels does not apply.
 The behaviour at the ports and registers is given in the *virtio_rx interface*, and
@@ -932,22 +931,22 @@ The 30,851 scan flops replace synthesized flops and add no instance.
 At 28 the synthesized count is 2,018 lower, and the flow's share there has not been
 measured.
 
-Release 1.2 builds the block at 28 contexts with its registers behind clock gates, and its
-planned size is that of r37's layout, read from the sign-off run of r37 (size and placement
-figures) and from its final DEF by ``scripts/cell_budget.py``:
+The block is built at 28 contexts with its registers behind clock gates, and its planned size
+is that of r42's layout (commit ``54862c7``), read from the sign-off run of r42 (size and
+placement figures) and from its final DEF by ``scripts/cell_budget.py``:
 
 ======================================  ========  ========================================
-item                                    r37       of which
+item                                    r42       of which
 ======================================  ========  ========================================
-synthesized cells                       86,841    sign-off count, clock gates included
-standard cells placed                   124,699   14,150 hold buffers, 22,143 timing and slew
-                                                  buffers, 1,620 clock tree buffers
+synthesized cells                       90,936    sign-off count, clock gates included
+standard cells placed                   126,000   10,934 hold buffers, 22,388 timing and slew
+                                                  buffers, 2,438 clock tree buffers
 macros                                  22
 taps                                    15,659    tap and end-cap rows
-placed instances, taps included         140,380
+placed instances, taps included         141,681
 ======================================  ========  ========================================
 
-The final layout of r37 also holds 61,851 fill and 112,819 decap cells.
+The final layout of r42 also holds 65,410 fill and 111,115 decap cells.
 
 Protocol models
 ---------------
