@@ -98,30 +98,34 @@ with exit 2.
 Run times
 ---------
 
-``.ci/run`` was run on a clean clone of commit ``74d8436`` (release 1.1), with an empty
+``.ci/run`` was run on a clean clone of commit ``0485fd0`` (the layout of r42), with an empty
 ``HOME``, in a build folder of its own (``NUM_CORES=8``, ``TOOL_THREADS=8``, the function checks
-on 7 cores beside the layout steps). It passed every step in 720 s, within the 30 minutes that
-CI aims at. The lock check compared the project with the locked limits beside the clone. The
-layout that it routed equals the release layout, DEF for DEF.
+on 7 cores beside the layout steps), with no other run on the machine. It passed every step in
+1,348 s, within the 30 minutes that CI aims at. The lock check compared the project with the
+locked limits beside the clone.
 
 =====================  ========  ============================================================
 Step                   Time      Result
 =====================  ========  ============================================================
 ``tools``              1 s       four version lines
-``function``           720 s     lock, design, bench 12 of 12 runs, coverage passes, mutants
-                                 29 of 30 and 20 of 20 caught (``~sweep_last`` survives)
-``synth``              13 s      94,578 cells, SLVT 6.96%
-``route``              337 s     routed with no router violation; the global route that
+``function``           1,124 s   lock, design, bench 12 of 12 runs, coverage passes, mutants
+                                 27 of 30 and 19 of 20 caught
+``lint``               7 s       passed
+``synth``              15 s      90,958 cells, SLVT 9.34%
+``route``              376 s     routed with no router violation; the global route that
                                  detailed routing followed had 0 tracks over the adjusted
                                  capacity
-``check-floorplan``    8 s       passed
-``early``              247 s     lock, placement, exceptions, constrained and sdc passed
-``flow-gate``          10 s      passed: setup +9.73 ps (slow) and +134.58 ps (fast), hold
-                                 +25.35 ps (slow) and +11.37 ps (fast), in the route report;
+``check-floorplan``    9 s       passed
+``check-outline``      2 s       die, 6,630 rows and 1,091 pins equal release 1.1's
+``early``              285 s     lock, placement, exceptions, constrained and sdc passed
+``flow-gate``          11 s      passed: setup +25.88 ps (slow) and +138.59 ps (fast), hold
+                                 +26.26 ps (slow) and +12.72 ps (fast), in the route report;
                                  guide overflow 0
-``equiv``              17 s      EQUIVALENT (exit 0)
+``equiv``              21 s      EQUIVALENT (exit 0)
+``inside``             622 s     17 of 17 runs passed
 =====================  ========  ============================================================
 
-The function checks run beside the layout steps and end last, so they set the run's time.
+The layout steps, with ``inside`` last, end after the function checks and set the run's time.
 The route report's setup figure is the flow's own extraction on ``5_route.odb``; sign-off reads
-+11.6 ps at SS on the final layout. Release 1.0's CI run (commit ``cfc688d``) passed in 980 s.
++25.6 ps at SS on r42's final layout. Release 1.1's CI run (commit ``74d8436``) passed in 720 s
+and release 1.0's (commit ``cfc688d``) in 980 s, both before ``lint`` and ``inside`` joined.

@@ -156,4 +156,6 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   two cycles after a replay's pick with the staging budget full (it parks where the
   specification drops with reason 6); later releases and this layout do not have it
   ([runs/release_1_0.rst](runs/release_1_0.rst), [doc/integration.rst](doc/integration.rst)).
-- {CI_ITEM}
+- CI (`.ci/run`) passed in 1,348 s on a clean clone of commit `0485fd0` with an empty `HOME` and
+  nothing else running ([doc/ci.rst](doc/ci.rst)); the inside checks, the last layout step, set
+  its time.
