@@ -209,7 +209,12 @@ as ``make hold-trace`` runs it), parts only at its last cell, the AO332x1 ``_142
 ``u_buffer_store.g_macro[0].mem_addr[3]`` with 0.50 fF of load, below the first load of its
 tables: the router's early arrival is 146.35 ps, through the A2 input, and the read-back's timer's
 152.53 ps, through C2. It is the pattern of release 1.0, the router's early delay of small-load
-arcs. The early output was not traced on r42.
+arcs. The early output takes the same path in both timers, from ``u_dma_engine.rd_copy[15]``
+through three inverters into B1 of the output multiplexer ``_108910_`` (OAI22x1, 0.41 fF of load),
+as on r22: the router's earliest arrival is a rising output at 445.97 ps, with 8.23 ps through the
+multiplexer, and the read-back's timer's a falling one at 452.92 ps, with 11.94 ps through it.
+That trace used a copy of ``scripts/port_hold_path.tcl`` that reports the minimum path to the
+output port, run by hand and not kept.
 Both rows stand in ``signoff/pending``.
 The fast views pass, with every figure of the six ports within 3.6 ps.
 

@@ -135,7 +135,11 @@ at SS and -2.3 ps at FF. ``make check-views`` FAILED: 7 of 8 views pass, and the
 asks 262.2 ps of hold at ``rx_axis_tvalid`` against the block's 255.4 ps and gives
 ``dma_wdata[255]`` its early output at 445.8 ps against 452.9 ps, both over the 5 ps tolerance and
 both pessimistic for the tile (integration notes, *Read-back of the views*; pending rows
-``check-views`` and ``check-views-b0``).
+``check-views`` and ``check-views-b0``). After the run, both paths were timed in the router and
+in the read-back's timer on r42's views: each parts only at one cell with a load below its tables'
+first load, the AO332x1 ``_142914_`` (0.50 fF) on the hold path, with arrivals of 146.35 ps in the
+router and 152.53 ps in the read-back's timer, and the OAI22x1 ``_108910_`` (0.41 fF) on the early
+output, with 445.97 ps and 452.92 ps.
 
 By group (``scripts/cell_budget.py`` on r42's final DEF and the power check's instance table),
 beside r37, the layout of release 1.2:

@@ -114,7 +114,8 @@ Make `build/` a link to a folder with room (about 20 GB) before the first run.
   needs 255.4 ps, and give `dma_wdata[255]` its early output at 445.8 ps against the block's
   452.9 ps (tolerance 5 ps). Both are pessimistic for the tile. The hold path parts between the
   router, which writes the views, and the read-back's timer only at its last cell, an AO332x1 with
-  0.50 fF of load below its tables' first load; the early output was not traced on r42. Rows
+  0.50 fF of load below its tables' first load; the early output parts at the output multiplexer,
+  an OAI22x1 with 0.41 fF of load, where the router gives 8.23 ps and the read-back's timer 11.94 ps. Rows
   `check-views` and `check-views-b0` of `signoff/pending`; integration notes, Read-back of the views.
 - This layout has no run under the release bars (`make signoff SIGNOFF_RECORD= SIGNOFF_RELEASE=--release`),
   so it is signed off but not a release; release 1.2 is the last release.
